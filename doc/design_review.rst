@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan against
+the requirements added cases R1 to R6. Each row gives the failing case, its
+severity, what was changed, and the test or run that covers it. A row stays
+open until its test passes, and the status column names the run that closed
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - A 75G client on PHY 0 slots 0 to 14 is asked for 2 blocks, then 4 in
+       the next cycle, and needs two words of macro 1 at once.
+     - serious
+     - The fetch engine refills the served client in the same cycle through
+       the free macros, the look-ahead rule covers five positions, and
+       fetches in flight are hits.
+     - bench ``+test=burst``, read pipeline model
+     - open
+   * - 2
+     - Eight 25G clients on one macro each need 2.94 blocks a cycle, but one
+       fetch per cycle gave at most 2.
+     - serious
+     - One fetch per macro per cycle, the served client first, then the
+       emptiest look-ahead.
+     - bench ``+test=workload`` (``out_blocks_per_kcycle``,
+       ``in_blocks_lost``)
+     - open
+   * - 3
+     - An output of 3 blocks a cycle against 2.94 in would insert 2% idles and
+       drain a 5G client's ring inside a jumbo frame.
+     - serious
+     - Each container runs at its client's rate within 200 ppm. 3 blocks a
+       cycle is the sustained capacity from filled rings.
+     - bench ``+test=workload``, ``+test=jumbo``
+     - open
+   * - 4
+     - A request that does not see a fetch claimed one cycle earlier reads the
+       same positions, and the fetched words are later sent again.
+     - moderate
+     - Fetches in flight are look-ahead hits, and their data is taken on
+       arrival.
+     - read pipeline model, bench ``+test=burst``
+     - open
+   * - 5
+     - One trigger pin for both OCCs pulsed both domains in every capture
+       pattern.
+     - serious
+     - One trigger per domain. The tester raises one per pattern.
+     - OCC simulation, capture-mode constraints
+     - open
+   * - 6
+     - A handshake clock switch waited for ``clk_scan`` edges that never come
+       in capture.
+     - serious
+     - A pulse gate on the functional clock, then a multiplexer on
+       ``scan_en``, switched only with both clocks quiet.
+     - OCC simulation (shift, capture, shift)
+     - open
+   * - 7
+     - After a ``clk_odu`` reset a client restarted at an empty ring and
+       underflowed inside its first packet.
+     - serious
+     - A restarting client waits for the middle mark and starts at the first
+       block outside a packet. The low mark is at least 8.
+     - bench ``+test=reset``
+     - open
+   * - 8
+     - A ``clk_flx`` reset cleared a Gray count in one edge, and the reader
+       could see a count 4 blocks beyond the truth.
+     - moderate
+     - Counts hold through a ``clk_flx``-only reset and clear only with both
+       domains in reset.
+     - bench ``+test=reset``, calendar model
+     - open
+   * - 9
+     - The in-use check on a stale copy let a write change the live
+       calendar with no switch point.
+     - moderate
+     - The decision is made in ``clk_flx``. The read side takes its copy back
+       from there.
+     - bench ``+test=switch``, calendar model
+     - open
+   * - 10
+     - A 15 um macro channel could not hold the class flags, the hold buffers
+       and the position-loop multiplexers.
+     - serious
+     - A channel of about 27 um. The read registers may sit east of the east
+       column.
+     - floorplan check, first placement density
+     - open
+   * - 11
+     - The insertion-delay split did not close at SS with RVT cells.
+     - serious
+     - Split from LVT figures: 110 ps port and OCC, 50 ps root gate, 190 ps
+       tree.
+     - insertion-delay script on the first clock tree
+     - open
+   * - 12
+     - No horizontal layer crosses the macro columns on M5 or M7.
+     - minor
+     - Macro crossings use M6, whose straps are sparse over the columns.
+     - global-route congestion of the first routed run
+     - open
+   * - R1
+     - A lost client waited for a start-of-packet block, which a source that
+       has seen local fault never sends, so the link never came up.
+     - serious
+     - Restart at the first idle or ordered set once the fill has reached the
+       middle mark.
+     - bench ``+test=faults`` (idle-only and remote-fault sources)
+     - open
+   * - R2
+     - A client always asked for four blocks could never delete an idle with
+       a look-ahead of four, and overflowed after about 0.8 ms at +200 ppm.
+     - serious
+     - Look-ahead of five blocks.
+     - bench ``+test=adapt``, read pipeline model
+     - open
+   * - R3
+     - A 125G client with PHY 0 slots 0, 4 and 8 consecutive needed two words
+       of macro 0 in one cycle when asked 4 then 3.
+     - serious
+     - Look-ahead of five blocks.
+     - bench ``+test=burst``, read pipeline model
+     - open
+   * - R4
+     - After a ``clk_flx`` reset the two PHYs could write one line round to
+       different entries.
+     - serious
+     - The entry is the round within the overhead frame mod 24, and a frame
+       holds 8184 rounds, a multiple of 24, so each PHY finds the entry from
+       its own frame position.
+     - bench ``+test=reset`` (PHY 1 leading), calendar model
+     - open
+   * - R5
+     - After a ``clk_odu`` reset the count alone could not give the reader's
+       place in the ring, once the count had wrapped.
+     - serious
+     - Ring-position snapshots (entry, counts, generation) cross by
+       handshake. A client restarts only from one.
+     - bench ``+test=reset`` after the counts wrapped, calendar model
+     - open
+   * - R6
+     - A slice could not be provisioned on a live line, because every write
+       to the calendar in use was dropped.
+     - moderate
+     - A write to the calendar in use is applied when the slot's old and new
+       clients are both disabled.
+     - bench ``+test=switch`` (live provisioning), calendar model
+     - open

@@ -1,0 +1,480 @@
+Interface
+=========
+
+The mapper takes the 66b blocks of two 100GBASE-R FlexE PHYs on ``clk_flx`` and
+hands each client's blocks to the ODUflex framer on ``clk_odu``, one request
+word at a time. This page gives every port, the formats on them, the
+configuration registers and the outcome wherever two requests can meet on one
+resource. It is written so that you can build a testbench from it alone.
+``NUM_CLIENTS`` is 12 in this release.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 10 52
+
+   * - edge
+     - port
+     - width
+     - clock
+     - use
+   * - west
+     - ``clk_flx``
+     - 1
+     -
+     - PCS receive clock, 781.25 MHz
+   * - west
+     - ``rst_flx_n``
+     - 1
+     -
+     - reset of the ``clk_flx`` logic, active low, asynchronous to every clock
+   * - west
+     - ``flx0_valid``, ``flx0_block0``, ``flx0_block1``
+     - 1, 66, 66
+     - ``clk_flx``
+     - PHY 0: two blocks when valid, ``block0`` first on the line
+   * - west
+     - ``flx1_valid``, ``flx1_block0``, ``flx1_block1``
+     - 1, 66, 66
+     - ``clk_flx``
+     - PHY 1, as PHY 0
+   * - east
+     - ``clk_odu``
+     - 1
+     -
+     - switch core clock, 1.0625 GHz
+   * - east
+     - ``rst_odu_n``
+     - 1
+     -
+     - reset of the ``clk_odu`` logic, active low, asynchronous to every clock
+   * - east
+     - ``req_valid``, ``req_config``
+     - 1, 1
+     - ``clk_odu``
+     - request word present, and whether it is a configuration word
+   * - east
+     - ``req_client``, ``req_count``
+     - 5, 2
+     - ``clk_odu``
+     - client number, and number of blocks minus one
+   * - east
+     - ``req_data``
+     - 32
+     - ``clk_odu``
+     - configuration opcode and argument
+   * - east
+     - ``out_valid``, ``out_response``, ``out_client``
+     - 1, 1, 5
+     - ``clk_odu``
+     - output word present, response or data, and the request's client
+   * - east
+     - ``out_block0`` to ``out_block3``
+     - 4 x 66
+     - ``clk_odu``
+     - client blocks, or the response fields
+   * - south
+     - ``clk_scan``
+     - 1
+     -
+     - test clock, 100 MHz, shift only
+   * - south
+     - ``scan_en``, ``test_mode``
+     - 1, 1
+     - ``clk_scan``
+     - scan shift enable and test mode, static in functional use
+   * - south
+     - ``occ_trigger_flx``, ``occ_trigger_odu``
+     - 1, 1
+     - ``clk_scan``
+     - capture trigger of each clock controller
+   * - south
+     - ``scan_in``, ``scan_out``
+     - 32, 32
+     - ``clk_scan``
+     - one bit per scan chain
+
+In functional use ``test_mode``, ``scan_en`` and both triggers are held low and
+``scan_out`` is low.
+
+Block format
+------------
+
+A block is 66 bits wide. Bits 1:0 are the sync header, which goes first on the
+line, and bits 65:2 are the payload. A data block has sync header ``01`` and a
+control block ``10``. For a control block, payload bits 7:0 (block bits 9:2)
+are the block type. In an ordered-set block (type ``0x4B``) payload bits 15:8,
+23:16 and 31:24 are the data octets D1 to D3 and payload bits 35:32 are the O
+code.
+
+The mapper classifies every block it stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - code
+     - blocks
+   * - data
+     - 0
+     - sync header ``01``
+   * - idle
+     - 1
+     - type ``0x1E`` with all eight control characters ``0x00``
+   * - ordered set
+     - 2
+     - type ``0x4B`` with O code ``0x0``
+   * - other control
+     - 3
+     - every other control block (start, terminate, error)
+
+A block with sync header ``00`` or ``11`` is stored as the error block (type
+``0x1E``, eight control characters ``0x1E``), as a PCS decoder would. Only the
+payload and the class are stored. The sync header is restored from the class.
+
+The mapper sends three blocks of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - value (66 bits, hexadecimal)
+   * - idle
+     - ``0_0000_0000_0000_007A`` (type ``0x1E``, sync ``10``)
+   * - local fault
+     - ``0_0000_0000_0400_012E`` (type ``0x4B``, D3 ``0x01``, O code ``0x0``, sync ``10``)
+   * - error
+     - ``0_F1E3_C78F_1E3C_787A`` (type ``0x1E``, control characters ``0x1E``, sync ``10``)
+
+Input stream of a PHY
+---------------------
+
+Each PHY delivers two blocks per ``clk_flx`` cycle while its ``valid`` is
+high, and nothing when it is low. The FlexE structure is the one of the Flex
+Ethernet Implementation Agreement, section on the FlexE overhead and its
+frame and multiframe. An overhead block is followed by 1023 calendar rounds
+of 20 slot blocks, slot 0 first, then by the next overhead block. Eight
+overhead blocks make an overhead frame, and 32 frames make a multiframe.
+Only the first overhead block of a frame is recognized by its content. The
+other seven are dropped by their position, whatever they hold.
+
+A pad block (type ``0x4B``, O code ``0x6``) can appear between any two blocks.
+It is dropped and takes no calendar position.
+
+The first overhead block of a frame carries the fields that the mapper uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload bits
+     - field
+   * - 7:0
+     - block type ``0x4B``
+   * - 8
+     - C, the calendar in use (0 for A, 1 for B)
+   * - 9
+     - OMF, 1 in the first frame of a multiframe
+   * - 10
+     - RPF, ignored
+   * - 20:16
+     - calendar A client of slot k
+   * - 25:21
+     - calendar B client of slot k
+   * - 35:32
+     - O code ``0x5``
+   * - 63:48
+     - CRC-16 of payload bits 47:0
+   * - others
+     - reserved, ignored
+
+Slot k is the frame's index in its multiframe. Frames 20 to 31 carry no
+calendar entry. The CRC register starts at zero and takes payload bits 0 to 47
+in order. For each bit, the feedback is the bit XOR register bit 15, the
+register shifts left by one, and ``0x1021`` is XORed in when the feedback is 1
+(generator x^16 + x^12 + x^5 + 1). The result must equal payload bits 63:48.
+
+Overhead lock
+~~~~~~~~~~~~~
+
+A PHY out of lock searches every block for a frame start, a control block of
+type ``0x4B`` and O code ``0x5`` with a good CRC. The PHY is in lock from that
+block on, and the block after it is slot 0 of round 0 of the frame. In lock,
+an overhead block is expected every 20,461 blocks (pads not counted). When two
+consecutive frame starts are missing or have a bad CRC, the PHY leaves lock
+and searches again. Nothing is stored from a PHY out of lock.
+
+Calendar rounds and ring entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounds of a frame are numbered 0 to 8183, and round r is stored in ring
+entry r mod 24. Because 8184 is a multiple of 24, the two PHYs store one line
+round in one entry without any exchange between them, also after a relock.
+The two PHYs may be skewed by up to 8 blocks either way.
+
+Calendar order
+~~~~~~~~~~~~~~
+
+The group calendar has 40 positions. Position j is slot j div 2 of PHY
+j mod 2, so the order is PHY 0 slot 0, PHY 1 slot 0, PHY 0 slot 1 and so on,
+as the Flex Ethernet Implementation Agreement distributes the group calendar
+over the PHYs' sub-calendars (section on the FlexE group calendar). A calendar
+entry n from 1 to ``NUM_CLIENTS`` gives the slot to client n - 1. Every other
+value leaves the slot unused. A client's blocks are sent in calendar order,
+round after round.
+
+Calendar switch
+~~~~~~~~~~~~~~~
+
+The C bit of the frame start selects the calendar that is in use from the
+first round after that block. The group switches when both PHYs have passed a
+frame start with the new C. When the two PHYs carry a different C, every client
+is lost until they agree again. When a frame start carries a calendar entry
+that differs from the provisioned entry of the calendar in use, the PHY's
+mismatch flag is set and the clients of that slot (provisioned and received)
+are lost until the entry agrees again.
+
+Request channel
+---------------
+
+A word is present in every ``clk_odu`` cycle in which ``req_valid`` is high.
+Every word gets its output word exactly 8 cycles later. A word with
+``req_config`` low is a data request: ``req_client`` names the client and
+``req_count`` holds the number of blocks minus one. ``req_data`` is ignored.
+
+The framer keeps to this contract for every enabled client c. Over any W
+consecutive cycles, it asks for at most R x W + 4 blocks, where
+R = n x 0.0735 blocks per cycle and n is the client's number of slots in the
+calendar in use. 0.0735 is one slot's share of the group, 2 blocks per
+``clk_flx`` cycle x 1280 ps / 941.2 ps / 20 slots less the overhead. The
+container rate and the client's rate differ by at most 200 ppm.
+
+Configuration words
+~~~~~~~~~~~~~~~~~~~
+
+A word with ``req_config`` high is a configuration word. ``req_data[31:28]``
+holds the opcode and ``req_data[27:0]`` its argument. ``req_client`` names the
+client where the opcode concerns one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - opcode
+     - name
+     - action
+   * - 0
+     - no operation
+     - none
+   * - 1
+     - enable
+     - argument bit 0 enables (1) or disables (0) the client. Sent to the
+       ``clk_flx`` side in order with calendar writes (see Calendar writes).
+   * - 2
+     - channel
+     - argument bits 11:0 are the client's ODU channel number
+   * - 3
+     - marks
+     - argument bits 9:0 are the low mark and bits 19:10 the high mark, in
+       blocks. The low mark must be at least 8 and the high mark at least 8
+       above it and below 23 x n.
+   * - 4
+     - calendar write
+     - argument bits 4:0 are the entry value, bits 9:5 the slot, bit 10 the PHY
+       and bit 11 the calendar (0 for A, 1 for B)
+   * - 8
+     - read client
+     - returns the client's settings and state
+   * - 9
+     - read counters
+     - returns the client's inserted-idle and deleted-idle counters
+   * - 10
+     - read status
+     - returns the group status and the sticky flags
+   * - 11
+     - clear status
+     - clears the sticky flags
+   * - 12
+     - read calendar
+     - returns one entry of the calendar in use (argument bits 9:5 slot, bit 10
+       PHY)
+
+Settings take effect for every data request that arrives at least 3 cycles
+after the configuration word. For a request 1 or 2 cycles after it, the order
+is free. A client number of ``NUM_CLIENTS`` or above is ignored by opcodes 1 to
+3 and reads as zero.
+
+After a reset of the ``clk_odu`` logic every client's channel is 0, its low
+mark 8 and its high mark 16, and every counter and sticky flag is 0.
+
+Calendar writes
+~~~~~~~~~~~~~~~
+
+The provisioned calendars (A and B for each PHY) and the client enables are
+held in the ``clk_flx`` logic, where the calendar switch happens. Opcodes 1 and
+4 are queued in order (at most 16 waiting) and applied there one at a time,
+each within about 10 ``clk_flx`` cycles. A word that finds the queue full is
+dropped and sets the sticky overflow flag. A calendar write is applied:
+
+- always, to the calendar that is not in use when it arrives in ``clk_flx``;
+- to the calendar in use, only when the slot's old and new entries both name a
+  disabled client or no client. Otherwise it is dropped and sets the sticky
+  dropped-write flag.
+
+This lets you provision a slice on a live line: write the slots of disabled
+clients, then enable them. The read side takes its copy of the calendar in
+use and of the enables back from ``clk_flx``. An enable therefore takes effect
+on the read side after the calendar writes queued before it, typically 20 to
+40 ``clk_odu`` cycles after the word.
+
+Output bus
+----------
+
+``out_valid`` is high for exactly one cycle, 8 cycles after each request word.
+``out_response`` then equals the word's ``req_config`` and ``out_client`` its
+``req_client``. While ``out_valid`` is low, every output is zero.
+
+Data words
+~~~~~~~~~~
+
+For a request of k blocks, ``out_block0`` to ``out_block``\ (k-1) carry the
+client's next blocks in calendar order, and the other blocks are zero. A lost
+or recovering client, a disabled client and a client number of ``NUM_CLIENTS``
+or above get k local-fault blocks.
+
+The idle adaptor changes at most one block per word:
+
+- Above the high mark, one idle among the word's blocks is deleted, and the
+  blocks after it move up, when the block that replaces it is already held or
+  being fetched. An ordered set is never deleted, and nothing inside a packet
+  is.
+- Below the low mark, one idle is inserted when the last block sent to the
+  client was an idle. The ring block stays for the next word.
+
+The fill that the marks are held against is the client's visible fill, 4 x
+(committed count in units of 4) minus the blocks taken. It lags the true fill
+by up to 3 blocks and a few cycles.
+
+Response words
+~~~~~~~~~~~~~~
+
+A response uses ``out_block0[63:0]``. Bits 63:60 echo the opcode and bits
+59:56 give the status (0 done, 1 unknown opcode, 2 client number out of
+range). The other blocks and bits are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - opcode
+     - ``out_block0`` bits 55:0
+   * - 8, read client
+     - bit 0 effective enable, bits 2:1 state (0 lost, 1 recovering,
+       2 running), bits 14:3 channel, bits 24:15 low mark, bits 34:25 high
+       mark, bits 44:35 visible fill, bits 50:45 number of slots
+   * - 9, read counters
+     - bits 23:0 inserted idles, bits 47:24 deleted idles, both wrapping
+   * - 10, read status
+     - bits 1:0 PHY lock, bits 3:2 each PHY's C, bit 4 calendar in use, bit 5
+       C disagreement, bit 6 dropped calendar write, bit 7 queue overflow,
+       bits 9:8 calendar mismatch of each PHY, bit 10 fetch miss, bit 11
+       ``clk_flx`` logic in reset, bits 16:12 queued writes
+   * - 12, read calendar
+     - bits 4:0 the entry of the calendar in use
+   * - others
+     - zero
+
+Bits 6 to 10 of the status are sticky and are cleared by opcode 11. A counter
+read returns every insertion and deletion made for request words that arrived
+before it and none made for later words.
+
+Client states
+-------------
+
+Each client is lost, recovering or running. A client becomes lost when it is
+disabled, when either PHY is out of lock, when the PHYs disagree on C, when a
+calendar mismatch touches one of its slots, while the ``clk_flx`` logic is in
+reset, when its slots change in the calendar in use, when its ring overflows
+(visible fill above 23 x n), when a block that it needs cannot be read in time
+(fetch miss), when it runs out of blocks inside a packet, and on release of a
+``clk_odu`` reset.
+
+A lost client that is enabled, and whose causes have cleared, waits for the
+next ring-position snapshot from the ``clk_flx`` side (one arrives every few
+cycles) and becomes recovering. It reads nothing until its visible fill
+reaches the middle between its marks. It then drops blocks up to the first
+idle or ordered set, which is the first block outside a packet, and runs from
+that block. A client that only sends idles or fault ordered sets recovers
+too.
+
+A client is inside a packet after a data block or an other-control block, and
+outside after an idle or an ordered set. A running client that is asked for
+more blocks than its visible fill holds gets idles for the missing blocks when
+it is outside a packet, and becomes lost when it is inside one.
+
+Resets
+------
+
+Each reset pin is synchronized into its own clock. The logic enters reset at
+the third rising edge after the pin falls and leaves it at the third rising
+edge after the pin rises, so a reset pulse must last at least 4 cycles of
+its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - effect
+   * - ``clk_odu`` logic alone
+     - Request words are ignored and ``out_valid`` stays low. Settings,
+       counters and sticky flags are cleared. The calendars and enables in
+       ``clk_flx`` are kept. From the first request word that the logic
+       accepts (the fourth rising edge after ``rst_odu_n`` rises) every
+       client is lost and recovers as described above.
+   * - ``clk_flx`` logic alone
+     - Both PHYs leave lock and nothing is stored. The committed counts, the
+       calendars and the enables are kept. Every client is lost. Queued
+       calendar and enable writes wait until the reset ends.
+   * - both
+     - Everything is cleared, including the calendars, enables and committed
+       counts. This is the state after power-on.
+
+No port accepts a transfer while the logic behind it is in reset: a request
+word on an edge at which the ``clk_odu`` logic is in reset gets no output word,
+and PHY blocks on an edge at which the ``clk_flx`` logic is in reset are not
+stored.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - a request and a fetch on one macro in one cycle
+     - The request reads the macro and the fetch waits a cycle. Nothing is
+       visible at the ports.
+   * - two words for one client in consecutive cycles
+     - The second word continues exactly where the first ended, after any
+       deletion or insertion in the first.
+   * - a block that a request needs is being fetched
+     - The request takes the fetched word when it arrives. No block is sent
+       twice or skipped.
+   * - a calendar write and a calendar switch
+     - The ``clk_flx`` side decides by which comes first there: a write that
+       arrives after the switch made its calendar the one in use is dropped
+       (unless the slot's clients are disabled) and sets the sticky flag.
+   * - an enable or disable and a data request
+     - The request sees the old or the new state, depending on when the
+       table from ``clk_flx`` arrives. A client disabled in mid-packet gets
+       local fault from the word after the change, with no further block of
+       the packet.
+   * - a settings write and a data request for the same client
+     - A request 3 or more cycles later sees the new setting. Closer, the order
+       is free.
+   * - a counter read and the client's insertions and deletions
+     - The read counts exactly the words before it.

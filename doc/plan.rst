@@ -1,0 +1,625 @@
+Montrose-IMP mapper specification
+=================================
+
+The mapper takes the clients of one 200G FlexE group, carried on two
+100GBASE-R PHYs, and hands each client's 66b blocks to the ODUflex framer of
+the switch core by the idle mapping procedure. Each PHY's overhead framer
+finds the FlexE overhead, the slot demux stores every slot block in a ring for
+its slot, and the read side serves the framer's requests in calendar order,
+deleting or inserting idles so that each container's fixed rate matches its
+client. The block is hardened once, flat, as ``imp_mapper`` in ASAP7. The
+ports, word formats and registers are in the interface document
+(``doc/interface.rst``), which this page does not repeat.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - quantity
+     - value
+     - derivation
+   * - ``clk_odu`` period
+     - 941.2 ps
+     - 1 / 1.0625 GHz
+   * - ``clk_flx`` period
+     - 1280 ps
+     - 1 / 781.25 MHz
+   * - group input
+     - 2.94 blocks per ``clk_odu`` cycle
+     - 2 PHYs x 2 blocks x 781.25 MHz / 1.0625 GHz
+   * - one slot
+     - 0.0735 blocks per ``clk_odu`` cycle
+     - one block per round of 20, less one overhead block in 20,461
+   * - output bus
+     - 4 blocks per cycle
+     - one request word per cycle
+   * - sustained output
+     - 3 blocks per cycle
+     - measured from filled rings with the framer asking 3 blocks a cycle
+   * - rate adaptation
+     - at most 200 ppm
+     - both clocks within 100 ppm of nominal
+   * - ring depth
+     - 24 entries per slot
+     - 326 ``clk_odu`` cycles of one slot, far above the 8 blocks of skew and
+       the marks
+   * - look-ahead
+     - 5 blocks per client
+     - four requested blocks and one deleted idle
+   * - committed count
+     - 10 bits, crossing as 8 bits of Gray code in units of 4 blocks
+     - a ring holds at most 24 x 40 = 960 blocks
+   * - low mark floor
+     - 8 blocks
+     - 4 requested, 3 hidden by the units of four, 1 of skew
+   * - overflow
+     - visible fill above 23 x n blocks
+     - one round of margin for the leading PHY and the crossing
+
+The group input is 2.94 blocks per cycle, so the 3 blocks per cycle that the
+read side sustains is a capacity and not the container rate. Each container
+carries its client's rate within 200 ppm, and the adaptor inserts or deletes an
+idle in at most one word in 5,000.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. Clocks cross only in
+``fill_tracker``, ``calendar_sync``, ``occ`` and ``reset_sync`` and in the
+``sync_cell`` wrappers that they instantiate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - module
+     - clock
+     - job
+   * - ``occ`` (two)
+     - functional, ``clk_scan``
+     - at-speed pulse gate and scan clock select
+   * - ``reset_sync`` (two)
+     - each domain
+     - synchronous reset of the domain
+   * - ``flx_input``
+     - ``clk_flx``
+     - input registers of both PHYs
+   * - ``oh_framer`` (two)
+     - ``clk_flx``
+     - overhead lock, frame and round position, CRC-16, C bit, received
+       calendar entries
+   * - ``slot_demux`` (two)
+     - ``clk_flx``
+     - drops overhead and pad blocks, realigns the two lanes, classifies,
+       writes the rings
+   * - ``slot_buffer``
+     - write ``clk_flx``, read ``clk_odu``
+     - eight ``regfile_128x64`` macros and the ring class flags
+   * - ``fill_tracker``
+     - ``clk_flx`` to ``clk_odu``
+     - commit pointer, committed counts in Gray code, ring-position snapshots
+   * - ``calendar_sync``
+     - both
+     - queue of calendar and enable writes into ``clk_flx``, provisioned
+       calendars and the in-use decision, table copies back to ``clk_odu``
+   * - ``config_regs``
+     - ``clk_odu``
+     - configuration words, per-client settings, counters, status, responses
+   * - ``fetch_engine``
+     - ``clk_odu``
+     - one fetch per macro per cycle into the look-ahead
+   * - ``lookahead``
+     - ``clk_odu``
+     - the next five blocks of every client
+   * - ``read_scheduler``
+     - ``clk_odu``
+     - request pipeline, client states, read positions, direct macro reads
+   * - ``idle_adaptor``
+     - ``clk_odu``
+     - delete, insert and local-fault decisions and block formatting
+   * - ``out_stage``
+     - ``clk_odu``
+     - output bus register
+
+Clock gates, clock multiplexers, synchronizers and the SRAM macros are used
+only through the wrappers ``clock_gate``, ``clock_mux``, ``sync_cell`` and
+``regfile_128x64``.
+
+Slot buffer
+~~~~~~~~~~~
+
+The eight macros are ASAP7 ``fakeregfile_128x64`` (128 words of 64 bits,
+write port on ``wclk``, read port on ``rclk``). After the demux has removed
+overhead and pad blocks, a one-block carry register per PHY realigns the
+stream, so lane 0 carries the even slots and lane 1 the odd ones. Each lane
+owns two macros and writes at most one of them per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - lane of slot s
+     - s mod 2
+   * - macro of PHY p, slot s
+     - 4p + 2 (s mod 2) + ((s div 2) mod 2)
+   * - word of slot s, entry e
+     - 24 (s div 4) + e, words 120 to 127 unused
+   * - class flags
+     - 2 bits per PHY, slot and entry, 1920 flops on ``clk_flx``
+
+Each macro holds exactly five slots, so the average read demand on one macro
+is at most 5 x 0.0735 = 0.37 words per cycle, whatever the calendar. The
+macro's read data follows one ``clk_odu`` cycle after its address.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+These signals join the units of different owners. Arrays are packed, index 0
+is the lowest, and every signal is registered at its source unless noted.
+
+.. list-table:: Slot demux to slot buffer (``clk_flx``)
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - signal
+     - width
+     - meaning
+   * - ``write_valid[phy][lane]``
+     - 2 x 2
+     - a block is written in this cycle
+   * - ``write_slot[phy][lane]``
+     - 2 x 2 x 5
+     - its slot, with s mod 2 equal to the lane
+   * - ``write_entry[phy][lane]``
+     - 2 x 2 x 5
+     - its ring entry, 0 to 23
+   * - ``write_payload[phy][lane]``
+     - 2 x 2 x 64
+     - its payload
+   * - ``write_class[phy][lane]``
+     - 2 x 2 x 2
+     - its class
+
+.. list-table:: Read side and slot buffer (``clk_odu``)
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - signal
+     - width
+     - meaning
+   * - ``read_enable[macro]``
+     - 8
+     - read this macro in the next cycle (to the slot buffer)
+   * - ``read_address[macro]``
+     - 8 x 7
+     - its word
+   * - ``read_data[macro]``
+     - 8 x 64
+     - the word, one cycle after ``read_enable`` (from the macro, not
+       registered)
+   * - ``ring_class[phy][slot][entry]``
+     - 2 x 20 x 24 x 2
+     - the class flags, written on ``clk_flx``; read only below the
+       synchronized count
+
+.. list-table:: Fill tracker to read side (``clk_odu``)
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - signal
+     - width
+     - meaning
+   * - ``committed_gray[client]``
+     - 12 x 8
+     - committed count div 4 in Gray code, after two synchronizer stages
+   * - ``snapshot_valid``
+     - 1
+     - one-cycle pulse: a ring-position snapshot has arrived
+   * - ``snapshot_entry``
+     - 5
+     - ring entry of the round that the commit pointer entered
+   * - ``snapshot_count[client]``
+     - 12 x 10
+     - each client's committed count at that instant
+   * - ``snapshot_generation``
+     - 4
+     - table generation in ``clk_flx`` when the snapshot was taken
+
+.. list-table:: Calendar transfer and configuration (``clk_odu``)
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - signal
+     - width
+     - meaning
+   * - ``queue_write``
+     - 1
+     - to ``calendar_sync``: queue an enable (kind 0) or calendar write
+       (kind 1)
+   * - ``queue_kind``, ``queue_client``, ``queue_argument``
+     - 1, 5, 12
+     - the word's kind, ``req_client`` and ``req_data[11:0]``
+   * - ``queue_full``, ``queue_count``
+     - 1, 5
+     - from ``calendar_sync``: the queue is full, and the writes waiting
+   * - ``table_valid``
+     - 1
+     - one-cycle pulse: a new table has arrived
+   * - ``table_generation``
+     - 4
+     - its generation, which counts every change in ``clk_flx``
+   * - ``table_calendar[position]``
+     - 40 x 5
+     - the calendar in use, position j = 2 x slot + PHY
+   * - ``table_enable[client]``
+     - 12
+     - the effective enables
+   * - ``table_lost[client]``
+     - 12
+     - lost causes seen in ``clk_flx`` (lock, C disagreement, mismatch)
+   * - ``table_lock``, ``table_phy_c``
+     - 2, 2
+     - each PHY's lock and last C
+   * - ``table_group_c``, ``table_disagree``
+     - 1, 1
+     - the calendar in use, and the PHYs' C disagree
+   * - ``table_mismatch``
+     - 2
+     - each PHY has a slot whose received entry disagrees
+   * - ``table_dropped_count``, ``table_mismatch_count``
+     - 4, 4
+     - wrapping event counts, from which ``config_regs`` sets sticky flags
+
+.. list-table:: Resets and clock enables
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - signal
+     - width
+     - meaning
+   * - ``rst_flx``, ``rst_odu``
+     - 1, 1
+     - active-high synchronous reset of each domain
+   * - ``flx_in_reset``
+     - 1
+     - ``rst_flx`` synchronized into ``clk_odu``
+   * - ``odu_in_reset``
+     - 1
+     - ``rst_odu`` synchronized into ``clk_flx``
+   * - ``write_clock_enable``
+     - 1
+     - from ``calendar_sync`` (``clk_flx``): some slot of the calendar in use
+       names an enabled client; opens the root gate of the demux writes and
+       the slot buffer
+   * - ``read_clock_enable``
+     - 1
+     - from ``read_scheduler`` (``clk_odu``): some client is enabled; opens
+       the root gate of the fetch engine and the look-ahead
+
+Write side
+----------
+
+Each PHY's ``flx_input`` registers take the sync header, block type and O code
+of every block, and the rest of the payload only while the PHY is out of
+lock, at an overhead position, or while some slot of the calendar in use
+names an enabled client. An unprovisioned slice therefore keeps only the
+framers' few bits toggling.
+
+The ``oh_framer`` gives every block its place: an overhead position (0 to 7
+within the frame), a pad, or a slot (0 to 19) of a round (0 to 8183 within
+the frame). It checks the CRC-16 of each frame start, follows C, OMF and the
+frame index within the multiframe, and passes the received calendar entries
+on. Lock and its loss are given in the interface document.
+
+The ``slot_demux`` drops overhead and pad blocks, so a cycle leaves zero, one
+or two slot blocks in calendar order. A carry register holds a block whose
+lane partner has not arrived, so lane 0 always writes an even slot and lane 1
+an odd one. Each block is classified and written with its entry, round mod 24,
+into the macro word and the class flags of its slot, whatever client owns the
+slot.
+
+Fill tracking and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block is committed when both PHYs have written its slot pair, which is the
+slot on PHY 0 and PHY 1 in one round. The commit pointer follows the lagging
+PHY, at most two slot pairs per ``clk_flx`` cycle, and adds one to the
+committed count of the client of each position of a committed pair, by the
+calendar in use. PHY skew therefore shows as ring depth and never as a hole in
+a client's order. A count grows by at most 4 per cycle, so its value in units
+of four moves at most one Gray step per cycle, which keeps the Gray crossing
+safe.
+
+Each time the previous snapshot has been taken over by ``clk_odu``, the
+fill tracker records the entry of the round that the commit pointer enters,
+every client's count at that instant and the table generation, and sends them
+across as held data. A client that restarts takes its read position and its
+read count from such a snapshot, so the reader never has to guess where a
+count points in the ring. A count of 10 bits wraps every 1024 blocks, and no
+ring size divides that, so the count alone could not give the position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - crossing
+     - direction
+     - scheme
+   * - committed counts
+     - ``clk_flx`` to ``clk_odu``
+     - Gray code, two-flop synchronizer
+   * - class flags and macro words
+     - ``clk_flx`` to ``clk_odu``
+     - held data, read only below the synchronized count
+   * - ring-position snapshots
+     - ``clk_flx`` to ``clk_odu``
+     - toggle handshake with held data
+   * - calendar in use, enables, status
+     - ``clk_flx`` to ``clk_odu``
+     - toggle handshake with held data
+   * - queued calendar and enable writes
+     - ``clk_odu`` to ``clk_flx``
+     - toggle handshake with held data
+   * - in-reset flags
+     - each way
+     - two-flop synchronizer
+   * - capture triggers
+     - ``clk_scan`` to each functional clock
+     - two-flop synchronizer in the OCC
+   * - ``rst_flx_n``, ``rst_odu_n``
+     - pins
+     - reset synchronizer
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
+of 0.94 ns with ``set_false_path -hold``. There are no clock groups and no
+blanket false paths.
+
+Calendars
+~~~~~~~~~
+
+The provisioned calendars are written by configuration words and checked
+against the entries that the overhead carries. Learning a calendar from the
+line would take a whole multiframe per slot, about 1.6 million ``clk_flx``
+cycles, which is why it is provisioned. The ``clk_flx`` side decides which
+calendar is in use, because that is where the switch happens, and the read
+side takes its copy back from there with a table generation, so both sides
+always hold the same table. The rules for writes to the calendar in use are
+in the interface document.
+
+A client whose positions are the same in the old and the new calendar keeps
+running through a switch without a hit. A client whose positions change is
+lost at the switch and recovers from the first snapshot under the new table,
+typically within a few hundred cycles plus the time its ring needs to fill to
+the middle mark. A hitless resize would need the read side to change
+calendars at the exact round of the switch, which the plan leaves for a later
+revision.
+
+Read side
+---------
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - 0
+     - request word on the port
+   * - 1
+     - input register, client state read
+   * - 2
+     - fill against marks, delete, insert and local-fault decision,
+       positions, look-ahead hits, macro addresses
+   * - 3
+     - macro reads (about 220 ps clock to data)
+   * - 4, 5
+     - lane multiplexers from the eight macro words and the look-ahead
+   * - 6
+     - block formatting (inserted idle, local fault, response)
+   * - 7
+     - output register
+   * - 8
+     - output word on the port
+
+The served client's position update depends on how many blocks the word took,
+including a deleted idle, and the next word can be for the same client. This
+is a one-cycle loop through the class-flag multiplexers beside the macros and
+is the hardest path of the block.
+
+Look-ahead and fetch
+~~~~~~~~~~~~~~~~~~~~
+
+Every enabled client has a look-ahead of five blocks (payload, class and ring
+position). The look-ahead keeps this rule: the client's next five positions,
+less those held or being fetched, fall on distinct macros. A request takes
+the blocks that the look-ahead holds or is fetching and reads the rest
+directly, at most one word per macro.
+
+The fetch engine makes one fetch per macro per cycle, on every macro that no
+request reads in that cycle. Each macro's arbiter picks among the clients whose
+next unfetched position lies on it: the client that the request pipeline
+serves in that cycle first, then the one with the emptiest look-ahead. The
+served client's look-ahead is therefore refilled in the cycle in which a
+request empties it. A fetch in flight counts as a hit for the next word, and
+its data is taken when it arrives, so a block is never fetched and read twice.
+With eight 25G clients that each own one macro's five slots, each client gets
+its 0.37 blocks per cycle from its own macro, and the eight macros together
+carry the full 2.94.
+
+Five blocks cover the cases that a look-ahead of four does not. A client
+always asked for four blocks can only delete an idle when a fifth block is
+held. A client whose next positions lie on one macro (PHY 0 slots 0, 4 and 8
+of a 125G client) can be asked for four blocks and then three in the next
+cycle, which the contract allows, and needs two of them from the look-ahead.
+
+Idle adaptation
+~~~~~~~~~~~~~~~
+
+The adaptor keeps each running client's visible fill between its marks by
+deleting an idle above the high mark and inserting one below the low mark.
+The port-level rules are in the interface document. The low mark must be at
+least 8 blocks: a word of 4 blocks, 3 blocks hidden by the count's units of
+four and 1 block of PHY skew.
+
+Client states
+~~~~~~~~~~~~~
+
+A client is lost, recovering or running, and the causes are listed in the
+interface document. A lost client restarts from a ring-position snapshot,
+waits until its visible fill reaches the middle between its marks, and starts
+at the first idle or ordered set. It never restarts at an empty ring, and it
+recovers on a stream that carries only idles or fault ordered sets, which is
+what an Ethernet source sends after it has seen local fault.
+
+Resets
+------
+
+Each domain has its own reset pin, synchronized inside the block by
+``reset_sync``. No flop has an asynchronous reset, because no ASAP7 scan flop
+has one. The effect of each reset alone is given in the interface document.
+The committed counts, calendars and enables in ``clk_flx`` are cleared only
+while the ``clk_odu`` logic is in reset too, because clearing a count in
+mid-traffic would move many Gray bits at once while the read side still
+trusts it. Every handshake restarts cleanly when either side is reset alone.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup, hold uncertainty
+   * - ``clk_odu``
+     - switch core PLL, through its OCC
+     - 941.2 ps
+     - 28 ps, 10 ps
+   * - ``clk_flx``
+     - PCS receive clock, through its OCC
+     - 1280 ps
+     - 38 ps, 10 ps
+   * - ``clk_scan``
+     - chip test controller
+     - 10 ns
+     - 38 ps, 10 ps
+
+``clk_odu`` and ``clk_flx`` are asynchronous in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - what each OCC passes
+   * - func
+     - 0
+     - 0
+     - its functional clock
+   * - shift
+     - 1
+     - 1
+     - ``clk_scan``
+   * - capture
+     - 1
+     - 0
+     - after its own trigger, one launch and one capture pulse of its
+       functional clock
+
+On-chip clock controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each OCC is a pulse gate on the raw functional clock followed by a clock
+multiplexer. The pulse gate passes the clock freely in func mode. In capture
+mode it opens for exactly two pulses after its trigger (``occ_trigger_flx`` or
+``occ_trigger_odu``) has been synchronized into the functional clock and its
+rising edge seen, and it takes a new trigger only after the trigger has been
+low. The multiplexer selects ``clk_scan`` while ``test_mode`` and ``scan_en``
+are both 1. The tester changes ``scan_en`` only while ``clk_scan`` is low and the
+pulse gate is closed, so the multiplexer switches between two quiet clocks and
+no runt pulse can form. The OCC's own flops run on the raw clocks and are kept
+out of the scan chains. The tester raises one domain's trigger per pattern,
+so the crossings stay asynchronous in capture mode as well.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree starts at its OCC, passes a root clock gate per unit group, and
+reaches its registers and all eight macros (``wclk`` from ``clk_flx``, ``rclk``
+from ``clk_odu``). The root gates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - clock
+     - units behind it
+     - open while
+   * - write
+     - ``clk_flx``
+     - slot demux, slot buffer writes and class flags
+     - some slot of the calendar in use names an enabled client
+   * - read
+     - ``clk_odu``
+     - fetch engine and look-ahead
+     - some client is enabled
+
+The insertion delay from each clock port to every sink, macro pins included,
+is at most 350 ps at SS, and skew is at most 80 ps per domain. The budget,
+from the SS Liberty figures of LVT cells, is about 110 ps for the port buffer
+and the OCC, 50 ps for a root gate placed beside the OCC and 190 ps for the
+tree.
+
+Scan
+----
+
+Every functional flop except the OCCs' is a scan flop (ASAP7 ``SDFH``),
+swapped after the floorplan and stitched by location after the first global
+placement into 32 chains of at most 420 flops. No chain mixes ``clk_flx`` and
+``clk_odu`` flops or ends on a synchronizer's first stage. The clock gates take
+``scan_en`` on their test enable. 32 x 420 = 13,440 flops fit, and the design
+keeps to 12,000 or fewer to leave 10% of the chain capacity.
+
+Floorplan
+---------
+
+Data flows west to east. The ``clk_flx`` logic fills a band along the west
+edge and the ``clk_odu`` logic, about two thirds of the cells, the east band.
+The macros stand in two columns of four near the middle, PHY 0's four in the
+north half and PHY 1's in the south, lane 0's macros in the west column and
+lane 1's in the east column. The columns face each other across a channel of
+about 27 um, so the west column is mirrored and all macro pins face the
+channel. The channel holds the class flags and their read registers, the
+class-flag multiplexers of the position loop and the hold buffers on the
+macro inputs. Write data crosses the west column and read data the east
+column on M6, the only horizontal layer that the macros leave free below the
+supply straps.
+
+The core is sized for 54% utilization of cells, taps and macros, as a
+rectangle of aspect 1.6 with the long edges west and east. Pins stand on the
+edge of their interface: the FlexE inputs and ``clk_flx`` on the west edge
+(PHY 0 north, PHY 1 south), the request and output buses and ``clk_odu`` on the
+east edge, and the test pins on the south edge.
+
+Power grid
+----------
+
+Standard cells get M1 rails. M5 and M6 straps cover the core, sparse on M6
+over the macro columns to leave the macro crossings their tracks. M8 and M9
+straps carry the supply pins that the chip's grid lands on. Each macro's M4
+supply stripes are joined from the M5 straps above it. Signals route on M1 to
+M7. The static drop must stay within 3% of the supply on each rail, with each
+macro at 4 mW.
+
+With both PHYs up and no slot assigned, standard-cell power must be at most
+15% of full-load power, so the input stage takes only the framers' bits and
+both root gates stay closed.
