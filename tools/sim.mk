@@ -1,0 +1,18 @@
+# Simulator commands
+
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+SIM_BUILD ?= build/sim
+SIM_TIMESCALE ?= 1ns/1ps
+
+# Run a testbench in Poppy: $(call SIM_RUN,TOP,FILES,PLUSARGS)
+SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale $(SIM_TIMESCALE) \
+	--top $(1) --seed $(SIM_SEED) $(2) $(3)
+
+# Build a testbench with Verilator: $(call VERILATOR_BUILD,TOP,FILES,FOLDER)
+VERILATOR_BUILD = verilator --binary --timing -j $(SIM_THREADS) --timescale $(SIM_TIMESCALE) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique --x-assign unique \
+	--Mdir $(3) --top-module $(1) -o $(1) $(2)
+
+# Run a Verilator testbench: $(call VERILATOR_RUN,TOP,FOLDER,PLUSARGS)
+VERILATOR_RUN = $(2)/$(1) +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 $(3)
