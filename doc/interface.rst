@@ -231,9 +231,13 @@ The C bit of the frame start selects the calendar that is in use from the
 first round after that block. The group switches when both PHYs have passed a
 frame start with the new C. When the two PHYs carry a different C, every client
 is lost until they agree again. When a frame start carries a calendar entry
-that differs from the provisioned entry of the calendar in use, the PHY's
-mismatch flag is set and the clients of that slot (provisioned and received)
-are lost until the entry agrees again.
+that differs from the provisioned entry of the calendar in use (the raw
+5-bit values are compared, so 0 and 31 differ), the PHY's mismatch flag is
+set and the clients of that slot (provisioned and received) are lost until
+the entry agrees again. A PHY's mismatch flags clear when it leaves lock. The
+two PHYs' frame starts are paired for the group's C when they arrive within
+15 ``clk_flx`` cycles of each other. A frame start without a partner in that
+window is not used for the switch.
 
 Request channel
 ---------------
@@ -313,9 +317,12 @@ Calendar writes
 
 The provisioned calendars (A and B for each PHY) and the client enables are
 held in the ``clk_flx`` logic, where the calendar switch happens. Opcodes 1 and
-4 are queued in order (at most 16 waiting) and applied there one at a time,
+4 are queued in order (at most 8 waiting) and applied there one at a time,
 each within about 10 ``clk_flx`` cycles. A word that finds the queue full is
-dropped and sets the sticky overflow flag. A calendar write is applied:
+dropped and sets the sticky overflow flag. The queued-writes field of the
+status counts the writes waiting and the one being applied. A calendar write
+to slot 20 or above, and an enable of a client number of ``NUM_CLIENTS`` or
+above, is ignored without a flag. A calendar write is applied:
 
 - always, to the calendar that is not in use when it arrives in ``clk_flx``;
 - to the calendar in use, only when the slot's old and new entries both name a
@@ -430,7 +437,9 @@ its clock.
    * - ``clk_odu`` logic alone
      - Request words are ignored and ``out_valid`` stays low. Settings,
        counters and sticky flags are cleared. The calendars and enables in
-       ``clk_flx`` are kept. From the first request word that the logic
+       ``clk_flx`` are kept and sent again after the reset. Calendar and
+       enable writes still queued are lost, and one already passed into
+       ``clk_flx`` is applied. From the first request word that the logic
        accepts (the fourth rising edge after ``rst_odu_n`` rises) every
        client is lost and recovers as described above.
    * - ``clk_flx`` logic alone
@@ -439,7 +448,8 @@ its clock.
        calendar and enable writes wait until the reset ends.
    * - both
      - Everything is cleared, including the calendars, enables and committed
-       counts. This is the state after power-on.
+       counts. This is the state after power-on. The two resets must overlap
+       by at least 8 ``clk_flx`` cycles for this to happen.
 
 No port accepts a transfer while the logic behind it is in reset: a request
 word on an edge at which the ``clk_odu`` logic is in reset gets no output word,

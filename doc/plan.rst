@@ -68,8 +68,10 @@ Units
 -----
 
 Every unit is one module in one file under ``rtl/``. Clocks cross only in
-``fill_tracker``, ``calendar_sync``, ``occ`` and ``reset_sync`` and in the
-``sync_cell`` wrappers that they instantiate.
+``fill_tracker``, ``calendar_sync``, ``occ`` and ``reset_sync``, in the
+``sync_cell`` wrappers that they instantiate, and where the read side samples
+held data: the snapshot fields while ``snapshot_valid`` is high, and the macro
+words and class flags below the synchronized count.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +186,9 @@ is the lowest, and every signal is registered at its source unless noted.
      - 2 x 2 x 2
      - its class
 
+``write_slot`` and ``write_entry`` give the PHY's last write position and are
+valid only while ``write_valid`` is high.
+
 .. list-table:: Read side and slot buffer (``clk_odu``)
    :header-rows: 1
    :widths: 34 12 54
@@ -229,6 +234,13 @@ is the lowest, and every signal is registered at its source unless noted.
      - 4
      - table generation in ``clk_flx`` when the snapshot was taken
 
+``snapshot_entry``, ``snapshot_count`` and ``snapshot_generation`` come
+straight from the ``clk_flx`` registers in ``fill_tracker`` that hold the last
+snapshot. They change at least two ``clk_odu`` cycles before ``snapshot_valid``
+rises and stay unchanged until at least two ``clk_flx`` cycles after it, so
+the read side samples them only in the cycle in which ``snapshot_valid`` is
+high.
+
 .. list-table:: Calendar transfer and configuration (``clk_odu``)
    :header-rows: 1
    :widths: 34 12 54
@@ -245,7 +257,8 @@ is the lowest, and every signal is registered at its source unless noted.
      - the word's kind, ``req_client`` and ``req_data[11:0]``
    * - ``queue_full``, ``queue_count``
      - 1, 5
-     - from ``calendar_sync``: the queue is full, and the writes waiting
+     - from ``calendar_sync``: the writes waiting, the one in flight included
+       (at most 8), and whether that count has reached 8
    * - ``table_valid``
      - 1
      - one-cycle pulse: a new table has arrived
@@ -548,7 +561,9 @@ are both 1. The tester changes ``scan_en`` only while ``clk_scan`` is low and th
 pulse gate is closed, so the multiplexer switches between two quiet clocks and
 no runt pulse can form. The OCC's own flops run on the raw clocks and are kept
 out of the scan chains. The tester raises one domain's trigger per pattern,
-so the crossings stay asynchronous in capture mode as well.
+so the crossings stay asynchronous in capture mode as well. The pulse gate's
+own test enable is tied low, unlike every other clock gate: a gate held open
+through shift would cut a runt pulse when ``scan_en`` falls.
 
 Clock trees
 ~~~~~~~~~~~
