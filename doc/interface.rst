@@ -229,7 +229,8 @@ Calendar switch
 
 The C bit of the frame start selects the calendar that is in use from the
 first round after that block. The group switches when both PHYs have passed a
-frame start with the new C. When the two PHYs carry a different C, every client
+frame start with the new C. A PHY's C is the C of its last valid frame start.
+When the two PHYs' frame starts of one frame carry a different C, every client
 is lost until they agree again. When a frame start carries a calendar entry
 that differs from the provisioned entry of the calendar in use (the raw
 5-bit values are compared, so 0 and 31 differ), the PHY's mismatch flag is
@@ -360,15 +361,19 @@ The idle adaptor changes at most one block per word:
   client was an idle. The ring block stays for the next word.
 
 The fill that the marks are held against is the client's visible fill, 4 x
-(committed count in units of 4) minus the blocks taken. It lags the true fill
-by up to 3 blocks and a few cycles.
+(committed count in units of 4) minus the blocks taken from the ring, sent or
+deleted. Blocks held in the look-ahead still count as fill. The visible fill
+lags the true fill by up to 3 blocks and a few cycles, and the marks may be
+compared with it before or after the word's own blocks. The idle on which a
+client restarts may itself be deleted when the fill is above the high mark.
 
 Response words
 ~~~~~~~~~~~~~~
 
 A response uses ``out_block0[63:0]``. Bits 63:60 echo the opcode and bits
-59:56 give the status (0 done, 1 unknown opcode, 2 client number out of
-range). The other blocks and bits are zero.
+59:56 give the status: 2 for opcodes 1, 2, 3, 8 and 9 with a client number of
+``NUM_CLIENTS`` or above, 1 for opcodes 5 to 7 and 13 to 15, and 0 otherwise.
+The other blocks and bits are zero.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +397,12 @@ range). The other blocks and bits are zero.
    * - others
      - zero
 
-Bits 6 to 10 of the status are sticky and are cleared by opcode 11. A counter
-read returns every insertion and deletion made for request words that arrived
-before it and none made for later words.
+Bits 6 to 10 of the status are sticky and are cleared by opcode 11. A read
+(opcodes 8, 9 and 10) reflects exactly the request words that arrived before
+it and none that arrived after it: the fill, the state and the counters. The
+inserted-idle counter also counts the idles that fill a word when the ring
+runs dry outside a packet. A read never shows a settings write that arrived
+after it.
 
 Client states
 -------------
@@ -407,7 +415,10 @@ reset, when its slots change in the calendar in use, when its ring overflows
 (fetch miss), when it runs out of blocks inside a packet, and on release of a
 ``clk_odu`` reset.
 
-A lost client that is enabled, and whose causes have cleared, waits for the
+An enabled client that owns no slot stays lost. A client can be found to have
+overflowed while no request for it arrives, and it may then recover before its
+next word, so that word can restart the stream without a local fault before
+it. A lost client that is enabled, and whose causes have cleared, waits for the
 next ring-position snapshot from the ``clk_flx`` side (one arrives every few
 cycles) and becomes recovering. It reads nothing until its visible fill
 reaches the middle between its marks. It then drops blocks up to the first
