@@ -1,0 +1,95 @@
+# Montrose-IMP build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+export SYNTH_DIR := $(BUILD_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+LOGS := $(BUILD_DIR)/logs
+
+STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_taps 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place 10_repair
+FLOORPLAN := $(BUILD_DIR)/5_taps
+PLACED := $(BUILD_DIR)/10_repair
+PICTURE := doc/images/imp_mapper_placed.png
+
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fault picture ci-flow clean-layout
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) constraints/common.tcl tools/synthesis.tcl flow/config.mk
+	@mkdir -p $(LOGS)
+	@echo "Synthesis of $(DESIGN)"
+	$(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -E "FLOW-040" $(LOGS)/synth.log || true
+
+# Layout stages, each from the one before
+stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+
+$(BUILD_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/settings.tcl
+$(BUILD_DIR)/2_pins.odb: $(BUILD_DIR)/1_floorplan.odb flow/pins.tcl
+$(BUILD_DIR)/3_macros.odb: $(BUILD_DIR)/2_pins.odb flow/macros.tcl
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_macros.odb flow/pdn.tcl
+$(BUILD_DIR)/5_taps.odb: $(BUILD_DIR)/4_pdn.odb flow/taps.tcl
+$(BUILD_DIR)/6_scan_swap.odb: $(BUILD_DIR)/5_taps.odb flow/scan_swap.tcl
+$(BUILD_DIR)/7_global_place.odb: $(BUILD_DIR)/6_scan_swap.odb flow/global_place.tcl $(SDC_FUNC) constraints/common.tcl
+$(BUILD_DIR)/8_scan_stitch.odb: $(BUILD_DIR)/7_global_place.odb flow/scan_stitch.tcl
+$(BUILD_DIR)/9_detail_place.odb: $(BUILD_DIR)/8_scan_stitch.odb flow/detail_place.tcl
+$(BUILD_DIR)/10_repair.odb: $(BUILD_DIR)/9_detail_place.odb flow/repair.tcl
+
+$(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb): $(BUILD_DIR)/%.odb:
+	@mkdir -p $(LOGS)
+	@echo "Layout stage $*"
+	$(ROUTER) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || (tail -30 $(LOGS)/$*.log; exit 1)
+	@grep -E "^(Cells|Core|Macro |Scan swap|Chains|Endpoints|Macros|Supplies|Design area|wns|tns)" $(LOGS)/$*.log || true
+
+floorplan: $(FLOORPLAN).odb
+place: $(PLACED).odb
+
+clean-layout:
+	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def)
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(PLACED).odb
+	$(EQUIVALENCE) $(PLACED).v $(BUILD_DIR)/equivalence
+
+# Constraints and taps on the placed design
+early: $(PLACED).odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED).def
+
+# Floorplan and scan targets
+check_floorplan = FLOORPLAN_DEF=$(FLOORPLAN).def PLACED_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED).odb
+	$(call check_floorplan,$(PLACED).def)
+
+# The check must fail on a placed design with a macro turned the wrong way
+check-floorplan-fault: $(PLACED).odb
+	@mkdir -p $(BUILD_DIR)/fault
+	cp $(PLACED).def $(BUILD_DIR)/fault/placed.def
+	tests/faults/flipped_macro.sh $(BUILD_DIR)/fault/placed.def
+	@if $(call check_floorplan,$(BUILD_DIR)/fault/placed.def) > $(BUILD_DIR)/fault/check.log 2>&1; then \
+	  echo "The check passed a flipped macro"; exit 1; \
+	fi
+	@grep "^FAIL macros/placement" $(BUILD_DIR)/fault/check.log
+	@echo "The check failed on the flipped macro, as it must"
+
+# Layout picture
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED).odb scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED).def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(LOGS)/picture.log 2>&1
+
+# Everything that CI needs of the flow
+ci-flow: place equivalence early check-floorplan check-floorplan-fault
+
+# Simulation, models, benches and CI (bench, ci)
+-include tools/sim.mk mk/ci.mk
+-include model/murphi/model.mk tests/occ/occ.mk

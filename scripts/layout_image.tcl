@@ -1,0 +1,15 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+read_def $::env(IMAGE_DEF)
+
+# Show cells, macros and pins, without the grid's rails and straps
+set options {}
+foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/names"} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)
