@@ -1,0 +1,64 @@
+#!/bin/bash
+# Equivalence of a layout netlist with the RTL
+set -euo pipefail
+
+netlist=$1
+work=$(realpath -m "$2")
+
+# The checker refuses links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below.
+rm -rf "$work"
+mkdir -p "$work/in"
+
+echo "Writing the reference from the RTL"
+libs=()
+for lib in $LIBS_SLOW $MACRO_LIB; do
+  libs+=(--lib "$lib")
+done
+gatesyn ref --top "$DESIGN" "${libs[@]}" --remove-port scan_out \
+  --findings "$work/in/ref.found" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
+
+echo "Copying $netlist without the scan outputs"
+perl -0pe 's{(module\s+\w+\s*\()(.*?)\);}{my ($head, $ports) = ($1, $2); $ports =~ s/,\s*scan_out\b|\bscan_out\s*,//; "$head$ports);"}se;
+           s{^(\s*)output(\s+(?:\[[^\]]*\]\s*)?scan_out\s*;)}{$1wire$2}m' "$netlist" > "$work/in/net.v"
+cp -r "$SYNTH_DIR/stages" "$work/in/stages"
+
+# An x or an undriven net of the reference may take any value that serves
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+  golden_x=dont_care
+  echo "The reference holds x or undriven nets, so they are don't-care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found" | sed 's/^/  /'
+fi
+
+liberty=$(for lib in $LIBS_SLOW $MACRO_LIB; do printf "'%s', " "$lib"; done)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: [${liberty%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: [clk_flx, clk_odu, clk_scan]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 3600
+threads: $THREADS
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+echo "Proving $netlist equal to the RTL"
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+if [ "$status" -ne 0 ]; then
+  echo "Equivalence FAILED (exit $status), see $work"
+  exit 1
+fi
+echo "Equivalence PASSED"
