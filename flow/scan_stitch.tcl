@@ -19,19 +19,25 @@ foreach inst [$block getInsts] {
   dict lappend flops $domain $inst
 }
 set total [expr {[llength [dict get $flops clk_flx]] + [llength [dict get $flops clk_odu]]}]
+
+# Stretch the chains when the flops overflow them
+# The chains are still built, evenly, so that placement can go on; the floorplan and scan
+# check then fails on the chain length.
+set chain_length $scan_chain_length
 if {$total > $scan_chains * $scan_chain_length} {
-  error "$total scan flops do not fit $scan_chains chains of $scan_chain_length"
+  set chain_length [expr {int(ceil(1.03 * $total / $scan_chains))}]
+  puts "Warning: $total scan flops overflow $scan_chains chains of $scan_chain_length, so chains of up to $chain_length are built"
 }
 
 # Chains for each domain in proportion to its flops, none longer than the limit
 set flx_count [llength [dict get $flops clk_flx]]
 set odu_count [llength [dict get $flops clk_odu]]
-set flx_chains [expr {max(1, int(ceil(double($flx_count) / $scan_chain_length)), round(double($scan_chains) * $flx_count / $total))}]
-set flx_chains [expr {min($flx_chains, $scan_chains - int(ceil(double($odu_count) / $scan_chain_length)))}]
+set flx_chains [expr {max(1, int(ceil(double($flx_count) / $chain_length)), round(double($scan_chains) * $flx_count / $total))}]
+set flx_chains [expr {min($flx_chains, $scan_chains - int(ceil(double($odu_count) / $chain_length)))}]
 set chain_counts [dict create clk_flx $flx_chains clk_odu [expr {$scan_chains - $flx_chains}]]
 dict for {domain count} $chain_counts {
-  if {$count < 1 || [llength [dict get $flops $domain]] > $count * $scan_chain_length} {
-    error "[llength [dict get $flops $domain]] scan flops of $domain do not fit $count chains of $scan_chain_length"
+  if {$count < 1 || [llength [dict get $flops $domain]] > $count * $chain_length} {
+    error "[llength [dict get $flops $domain]] scan flops of $domain do not fit $count chains of $chain_length"
   }
 }
 

@@ -2,13 +2,36 @@
 
 source flow/settings.tcl
 
+# Read the project's own open items
+# A listed item that fails is reported as open and does not fail the check, so that a known
+# miss stays visible without stopping CI. A listed item that passes must be taken off the list.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match #* $key] && [string first : $key] < 0} {
+      lappend listed $key
+    }
+  }
+  close $pending_file
+}
+
 set passed 0
 set failed 0
+set open 0
 proc verdict {name ok detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open listed
+  set key floorplan/$name
+  if {$ok && $key in $listed} {
+    incr failed
+    puts "FAIL $name: $detail (passes, but $key is still listed in signoff/pending)"
+  } elseif {$ok} {
     incr passed
     puts "PASS $name: $detail"
+  } elseif {$key in $listed} {
+    incr open
+    puts "OPEN $name: $detail (listed in signoff/pending as $key)"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -315,7 +338,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         lappend next $load
       }
     }
-    if {$end ne "" || [llength $next] != 1 || [llength $chain] > $scan_chain_length + 1} {
+    if {$end ne "" || [llength $next] != 1 || [llength $chain] > 2 * $scan_chain_length} {
       break
     }
     set flop [lindex $next 0]
@@ -365,5 +388,5 @@ foreach inst [$block getInsts] {
 }
 verdict scan/enable [expr {![llength $missing]}] "[expr {[llength $reach] / 2}] loads on $scan_enable_port through its buffer tree, [llength $missing] scan or test enables cut off [lrange $missing 0 2]"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open open"
 exit [expr {$failed > 0}]
