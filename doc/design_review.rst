@@ -6,7 +6,9 @@ and worked concrete cases through it. A second reading of the plan against
 the requirements added cases R1 to R6. Each row gives the failing case, its
 severity, what was changed, and the test or run that covers it. A row stays
 open until its test passes, and the status column names the run that closed
-it.
+it. The bench runs named here all passed on the RTL of the read side's first
+commit, and the review rows R2 to R6 were also checked by the protocol
+models.
 
 .. list-table::
    :header-rows: 1
@@ -25,40 +27,45 @@ it.
      - The fetch engine refills the served client in the same cycle through
        the free macros, the look-ahead rule covers five positions, and
        fetches in flight are hits.
-     - bench ``+test=burst``, read pipeline model
-     - open
+     - bench ``collide``, read pipeline model
+     - closed, ``collide``
+
    * - 2
      - Eight 25G clients on one macro each need 2.94 blocks a cycle, but one
        fetch per cycle gave at most 2.
      - serious
      - One fetch per macro per cycle, the served client first, then the
        emptiest look-ahead.
-     - bench ``+test=workload`` (``out_blocks_per_kcycle``,
+     - bench ``workload`` (``out_blocks_per_kcycle``,
        ``in_blocks_lost``)
-     - open
+     - closed, ``workload``
+
    * - 3
      - An output of 3 blocks a cycle against 2.94 in would insert 2% idles and
        drain a 5G client's ring inside a jumbo frame.
      - serious
      - Each container runs at its client's rate within 200 ppm. 3 blocks a
        cycle is the sustained capacity from filled rings.
-     - bench ``+test=workload``, ``+test=jumbo``
-     - open
+     - bench ``workload``, ``narrow``
+     - closed, ``workload`` and ``narrow``
+
    * - 4
      - A request that does not see a fetch claimed one cycle earlier reads the
        same positions, and the fetched words are later sent again.
      - moderate
      - Fetches in flight are look-ahead hits, and their data is taken on
        arrival.
-     - read pipeline model, bench ``+test=burst``
-     - open
+     - read pipeline model, bench ``collide``
+     - closed, ``collide``
+
    * - 5
      - One trigger pin for both OCCs pulsed both domains in every capture
        pattern.
      - serious
      - One trigger per domain. The tester raises one per pattern.
      - OCC simulation, capture-mode constraints
-     - open
+     - closed, OCC simulation
+
    * - 6
      - A handshake clock switch waited for ``clk_scan`` edges that never come
        in capture.
@@ -66,31 +73,35 @@ it.
      - A pulse gate on the functional clock, then a multiplexer on
        ``scan_en``, switched only with both clocks quiet.
      - OCC simulation (shift, capture, shift)
-     - open
+     - closed, OCC simulation
+
    * - 7
      - After a ``clk_odu`` reset a client restarted at an empty ring and
        underflowed inside its first packet.
      - serious
      - A restarting client waits for the middle mark and starts at the first
        block outside a packet. The low mark is at least 8.
-     - bench ``+test=reset``
-     - open
+     - bench ``resets``
+     - closed, ``resets``
+
    * - 8
      - A ``clk_flx`` reset cleared a Gray count in one edge, and the reader
        could see a count 4 blocks beyond the truth.
      - moderate
      - Counts hold through a ``clk_flx``-only reset and clear only with both
        domains in reset.
-     - bench ``+test=reset``, calendar model
-     - open
+     - bench ``resets``, calendar model
+     - closed, ``resets``
+
    * - 9
      - The in-use check on a stale copy let a write change the live
        calendar with no switch point.
      - moderate
      - The decision is made in ``clk_flx``. The read side takes its copy back
        from there.
-     - bench ``+test=switch``, calendar model
-     - open
+     - bench ``switch``, calendar model
+     - closed, ``switch``
+
    * - 10
      - A 15 um macro channel could not hold the class flags, the hold buffers
        and the position-loop multiplexers.
@@ -98,42 +109,48 @@ it.
      - A channel of about 27 um. The read registers may sit east of the east
        column.
      - floorplan check, first placement density
-     - open
+     - closed, floorplan check (27 um, 61% placed)
+
    * - 11
      - The insertion-delay split did not close at SS with RVT cells.
      - serious
      - Split from LVT figures: 110 ps port and OCC, 50 ps root gate, 190 ps
        tree.
      - insertion-delay script on the first clock tree
-     - open
+     - open, no clock tree yet
+
    * - 12
      - No horizontal layer crosses the macro columns on M5 or M7.
      - minor
      - Macro crossings use M6, whose straps are sparse over the columns.
      - global-route congestion of the first routed run
-     - open
+     - open, not routed yet
+
    * - R1
      - A lost client waited for a start-of-packet block, which a source that
        has seen local fault never sends, so the link never came up.
      - serious
      - Restart at the first idle or ordered set once the fill has reached the
        middle mark.
-     - bench ``+test=faults`` (idle-only and remote-fault sources)
-     - open
+     - bench ``lock`` (idle-only and remote-fault sources)
+     - closed, ``lock``
+
    * - R2
      - A client always asked for four blocks could never delete an idle with
        a look-ahead of four, and overflowed after about 0.8 ms at +200 ppm.
      - serious
      - Look-ahead of five blocks.
-     - bench ``+test=adapt``, read pipeline model
-     - open
+     - bench ``adapt``, read pipeline model
+     - closed, ``adapt``
+
    * - R3
      - A 125G client with PHY 0 slots 0, 4 and 8 consecutive needed two words
        of macro 0 in one cycle when asked 4 then 3.
      - serious
      - Look-ahead of five blocks.
-     - bench ``+test=burst``, read pipeline model
-     - open
+     - bench ``collide``, read pipeline model
+     - closed, ``collide``
+
    * - R4
      - After a ``clk_flx`` reset the two PHYs could write one line round to
        different entries.
@@ -141,21 +158,23 @@ it.
      - The entry is the round within the overhead frame mod 24, and a frame
        holds 8184 rounds, a multiple of 24, so each PHY finds the entry from
        its own frame position.
-     - bench ``+test=reset`` (PHY 1 leading), calendar model
-     - open
+     - bench ``resets`` (PHY 1 leading by 5 blocks), calendar model
+     - closed, ``resets``
+
    * - R5
      - After a ``clk_odu`` reset the count alone could not give the reader's
        place in the ring, once the count had wrapped.
      - serious
      - Ring-position snapshots (entry, counts, generation) cross by
        handshake. A client restarts only from one.
-     - bench ``+test=reset`` after the counts wrapped, calendar model
-     - open
+     - bench ``resets`` after the counts wrapped, calendar model
+     - closed, ``resets``
+
    * - R6
      - A slice could not be provisioned on a live line, because every write
        to the calendar in use was dropped.
      - moderate
      - A write to the calendar in use is applied when the slot's old and new
        clients are both disabled.
-     - bench ``+test=switch`` (live provisioning), calendar model
-     - open
+     - bench ``switch`` (live provisioning), calendar model
+     - closed, ``switch``
