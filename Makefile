@@ -59,8 +59,10 @@ equivalence: $(PLACED).odb
 	$(EQUIVALENCE) $(PLACED).v $(BUILD_DIR)/equivalence
 
 # Constraints and taps on the placed design
+# The sign-off command checks modes and corners side by side, so it gets more cores than a layout stage.
+SIGNOFF_JOBS ?= 12
 early: $(PLACED).odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED).def
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(PLACED).def --out build/signoff/early
 
 # Floorplan and scan targets
 check_floorplan = FLOORPLAN_DEF=$(FLOORPLAN).def PLACED_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl

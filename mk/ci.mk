@@ -6,11 +6,11 @@ SIGNOFF_CONFIG := signoff/imp_mapper.toml
 
 # Run the testbench through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench
 
 # Run the testbench and its mutants
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 # Run every CI step and count the results
 ci:
