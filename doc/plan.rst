@@ -481,6 +481,39 @@ The port-level rules are in the interface document. The low mark must be at
 least 8 blocks: a word of 4 blocks, 3 blocks hidden by the count's units of
 four and 1 block of PHY skew.
 
+Rules of the read side as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These rules fill in what the rules above leave open.
+
+- The fetch engine picks for each client first a block whose macro an earlier
+  unread block of its window also uses, then its earliest open block. Each
+  macro's arbiter prefers the client of the next word, then such clash
+  candidates, then the emptiest look-ahead, then the lowest client number.
+- A word reads each block that it needs directly in cycle 3, 4 or 5, at most
+  three reads per macro per word, and slots reserved by the two words before
+  it come first. A grant to the served client that issues in the word's cycle
+  2 counts as in flight.
+- A word reads directly only the blocks that it takes. The replacement of a
+  deleted idle is read only when the deletion happens, and no read is made
+  for a client that is not running.
+- A deletion needs an idle whose class is known (held, or probed on the first
+  slot of its macro) and a replacement that is held, in flight, or readable on
+  a macro that no earlier block of the word uses. The first block after a
+  restart is never deleted.
+- An insertion is made only in lane 0, only after the last block sent was a
+  known idle, and at most once per client in each 16-cycle period. The idles
+  that fill a word when the ring runs dry count as inserted.
+- An underflow inside a packet gives local fault for the missing lanes and
+  loses the client.
+- Recovery waits for the middle of the marks before the first round that it
+  scans. The client runs once the fill is back at the middle and every
+  committed block of its window is held or in flight. After a loss other than
+  overflow, at least one local-fault word is answered before the client runs
+  again.
+- The look-ahead applies a word's consumption one cycle after the word's
+  cycle 2, and cycles 1 and 2 hide the slots just taken.
+
 Client states
 ~~~~~~~~~~~~~
 

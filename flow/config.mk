@@ -14,6 +14,7 @@ export SDC_SHIFT := constraints/shift.sdc
 export SDC_CAPTURE := constraints/capture.sdc
 
 # Kit
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
