@@ -760,11 +760,22 @@ east edge, and the test pins on the south edge.
 Power grid
 ----------
 
-Standard cells get M1 rails. M5 and M6 straps cover the core, sparse on M6
-over the macro columns to leave the macro crossings their tracks. M8 and M9
-straps carry the supply pins that the chip's grid lands on. Each macro's M4
-supply stripes are joined from the M5 straps above it. Signals route on M1 to
-M7. The static drop must stay within 3% of the supply on each rail, with each
+Standard cells get M1 and M2 rails. M5 straps (0.12 um wide, a pair every
+5.4 um) and M6 straps (0.288 um, a pair every 10.8 um) cover the core, sparse on
+M6 to leave the signals that cross the macro columns their tracks. M8 and M9
+carry no signals, so their straps are wide and dense (1.6 um, a pair every
+10.8 um), and every M9 strap is a supply pin that the chip's grid lands on.
+Signals route on M1 to M7.
+
+The M5 straps reach M8 through via stacks, so M7 stays free for signals. A
+stack has at most six rows of cuts at a 78 nm pitch, because under a 1.6 um M8
+strap a full stack would leave an M6 pad taller than M6's 0.64 um limit and V6
+cuts closer than 45 nm. Each macro carries its own M5 straps, a pair every
+1.08 um, which join its M4 supply stripes and reach M6 and M8 like the core
+straps. A single core strap per net used to cross the east column's macros, so
+their 4 mW each came through one column of vias.
+
+The static drop must stay within 3% of the supply on each rail, with each
 macro at 4 mW.
 
 With both PHYs up and no slot assigned, standard-cell power must be at most

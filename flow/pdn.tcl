@@ -19,14 +19,20 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Stacks from M5 straight to M8 leave M7 to the signals.
-add_pdn_connect -grid core -layers {M5 M8}
+# Stacks from M5 straight to M8 leave M7 to the signals. Their cuts are limited to rows that
+# keep the M6 pad under a 1.6 um M8 strap below M6's 0.64 um width limit, at a pitch that
+# keeps V6 cuts 45 nm apart.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros, their M4 supply stripes joined from the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+# Macros, their M4 supply stripes joined by dense M5 straps over each macro
+# One core strap per net crosses a macro, which left its 4 mW to a single column of vias.
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 
 pdngen
 

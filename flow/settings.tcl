@@ -39,14 +39,22 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m6_offset 0.5
+# M8 and M9 carry no signals, so their straps are dense. Each M9 strap is a supply pin.
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m8_offset 2.0
 set m9_width 1.6
 set m9_spacing 1.0
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 2.0
+set stack_cut_pitch 0.078
+set stack_cut_rows 6
+# The straps over each macro keep 0.3 um clear of its pin edge.
+set macro_m5_width 0.12
+set macro_m5_spacing 0.42
+set macro_m5_pitch 1.08
+set macro_m5_offset 0.36
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L
