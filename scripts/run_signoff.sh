@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_FULL_JOBS:-6}"
+record=()
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=(--record)
+fi
 passed=0
 failed=0
 failures=()
@@ -32,7 +36,8 @@ if ! make route views; then
 fi
 
 # Run the sign-off command on the final layout
-step command signoff run signoff/imp_mapper.toml -j "$jobs"
+# Write its figures to runs/signoff.csv when SIGNOFF_RECORD is set
+step command signoff run signoff/imp_mapper.toml -j "$jobs" "${record[@]}"
 
 # Run the project's own checks on the final layout
 step floorplan make check-floorplan
