@@ -23,11 +23,11 @@ perl -0pe 's{(module\s+\w+\s*\()(.*?)\);}{my ($head, $ports) = ($1, $2); $ports 
            s{^(\s*)output(\s+(?:\[[^\]]*\]\s*)?scan_out\s*;)}{$1wire$2}m' "$netlist" > "$work/in/net.v"
 cp -r "$SYNTH_DIR/stages" "$work/in/stages"
 
-# An x or an undriven net of the reference may take any value that serves
-golden_x=free
+# List the reference's x values, which stay free: each must match on every value
+# The x constants that the RTL leaves are the unused defaults of the enable
+# multiplexers that synthesis builds for registers with a hold branch.
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
-  golden_x=dont_care
-  echo "The reference holds x or undriven nets, so they are don't-care:"
+  echo "The reference holds x or undriven nets, proved for every value:"
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found" | sed 's/^/  /'
 fi
 
@@ -40,7 +40,7 @@ verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [clk_flx, clk_odu, clk_scan]
 control_rule: off
