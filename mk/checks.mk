@@ -108,3 +108,33 @@ check-occ-netlist-fault:
 	@grep -q "ERROR capture .* gave 2 pulses, expected 3" $(OCC_NETLIST_FAULT_BUILD)/check.log \
 	  || { echo "$@: FAIL, no wrong pulse count was reported"; exit 1; }
 	@echo "$@: PASS, the check failed on the wrong pulse count, as it must"
+
+.PHONY: check-idle-gates check-idle-gates-fault
+
+# Root clock gates and payload capture of an idle slice
+IDLE_GATES_RTL ?= rtl
+IDLE_GATES_BUILD ?= $(CHECKS_BUILD)/idle_gates
+IDLE_GATES_SOURCES = $(addprefix $(IDLE_GATES_RTL)/,$(notdir $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES))))
+IDLE_GATES_FILES = tb/cells/ICGx2_ASAP7_75t_R.v tb/cells/AO22x2_ASAP7_75t_R.v $(MACRO_MODEL) model/imp_model.sv \
+	$(IDLE_GATES_SOURCES) tests/idle_gates/idle_gates_tb.sv
+
+check-idle-gates:
+	@SIMULATION='$(call SIM_RUN,idle_gates_tb,$(IDLE_GATES_FILES),)' \
+	  scripts/check_simulation.sh $@ IDLE $(IDLE_GATES_BUILD)/simulation.log $(IDLE_GATES_FILES)
+
+# The check must fail on RTL that sends the table message again and again
+IDLE_GATES_FAULT_BUILD := $(CHECKS_BUILD)/idle_gates_fault
+
+check-idle-gates-fault:
+	@rm -rf $(IDLE_GATES_FAULT_BUILD)
+	@mkdir -p $(IDLE_GATES_FAULT_BUILD)
+	cp -r rtl $(IDLE_GATES_FAULT_BUILD)/rtl
+	patch -d $(IDLE_GATES_FAULT_BUILD) -p1 < tests/idle_gates/message_resent.patch
+	@if $(MAKE) --no-print-directory check-idle-gates IDLE_GATES_RTL=$(IDLE_GATES_FAULT_BUILD)/rtl \
+	    IDLE_GATES_BUILD=$(IDLE_GATES_FAULT_BUILD) > $(IDLE_GATES_FAULT_BUILD)/check.log 2>&1; then \
+	  echo "$@: FAIL, the check passed a table message sent without end"; exit 1; \
+	fi
+	@grep -E "ERROR|^IDLE FAIL|^check-idle-gates: FAIL" $(IDLE_GATES_FAULT_BUILD)/check.log
+	@grep -q "ERROR u_gate_flx_calendar is open" $(IDLE_GATES_FAULT_BUILD)/check.log \
+	  || { echo "$@: FAIL, no open calendar gate was reported"; exit 1; }
+	@echo "$@: PASS, the check failed on the resent table message, as it must"
