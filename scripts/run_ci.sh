@@ -41,6 +41,7 @@ step occ make occ-sim
 step flow make ci-flow
 step scan make check-scan check-scan-fault
 step xprop make check-xprop check-xprop-fault
+step idle-gates make check-idle-gates check-idle-gates-fault
 step occ-netlist make check-occ-netlist check-occ-netlist-fault
 
 # Collect the function checks
