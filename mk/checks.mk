@@ -129,7 +129,7 @@ check-idle-gates-fault:
 	@rm -rf $(IDLE_GATES_FAULT_BUILD)
 	@mkdir -p $(IDLE_GATES_FAULT_BUILD)
 	cp -r rtl $(IDLE_GATES_FAULT_BUILD)/rtl
-	patch -d $(IDLE_GATES_FAULT_BUILD) -p1 < tests/idle_gates/message_resent.patch
+	patch -d $(IDLE_GATES_FAULT_BUILD) -p1 < tests/faults/message_resent.patch
 	@if $(MAKE) --no-print-directory check-idle-gates IDLE_GATES_RTL=$(IDLE_GATES_FAULT_BUILD)/rtl \
 	    IDLE_GATES_BUILD=$(IDLE_GATES_FAULT_BUILD) > $(IDLE_GATES_FAULT_BUILD)/check.log 2>&1; then \
 	  echo "$@: FAIL, the check passed a table message sent without end"; exit 1; \
