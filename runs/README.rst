@@ -113,6 +113,24 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - 7,064 grid via markers
      - 13,354 without macros, taps and fill
+   * - `route-5 <route-5.rst>`_
+     - commit 442659c, power grid reworked
+     - GDS and views
+     - +26.5 (worst of both)
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 13,279 without macros, taps and fill
+   * - `signoff-3 <signoff-3.rst>`_
+     - commit 6907eac, layout route-5
+     - sign-off, stopped after 77 minutes
+     - slack check passed 54 of 54
+     - 0
+     - passed
+     - none
+     - no marker beyond a stock block's
+     - 13,279 without macros, taps and fill
 
 Power runs
 ----------
