@@ -131,6 +131,19 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - no marker beyond a stock block's
      - 13,279 without macros, taps and fill
+   * - `signoff-4 <signoff-4.rst>`_
+     - commit e3637e7, layout route-5
+     - whole sign-off, SIGNOFF PASS
+     - +32.6 at SS (sign-off)
+     - 0
+     - +11.3 at FF (sign-off)
+     - none
+     - no marker beyond a stock block's
+     - 13,279 without macros, taps and fill
+
+``runs/signoff.csv`` holds the main figures of run signoff-4, written by
+``make signoff SIGNOFF_RECORD=1`` (``signoff run --record``). Later whole runs
+compare their figures with it, within 2%.
 
 Power runs
 ----------
