@@ -716,9 +716,9 @@ clock's sinks and gives them LVT cells, because left at the south edge beside
 the test pins they cost about 90 ps of insertion. The OCCs' own flops stay on
 the raw port clock and are left out of the tree. The macros' clock pins stay on
 the register tree, which places them within the registers' spread. Measured on
-the routed layout of run route-4 at SS, TT and FF, the latest insertion is
-319, 238 and 194 ps on ``clk_odu`` and 288, 216 and 176 ps on ``clk_flx``, with
-a skew of at most 24 ps. A chip that balances the slices against each other
+the routed layout of run route-5 at SS, TT and FF, the latest insertion is
+321, 237 and 192 ps on ``clk_odu`` and 283, 213 and 174 ps on ``clk_flx``, with
+a skew of at most 19 ps. A chip that balances the slices against each other
 takes these figures.
 
 Scan
