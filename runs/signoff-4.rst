@@ -35,6 +35,28 @@ frozen, no committed view, no hardened block inside, no project fault listed),
 the kit has no antenna rules, and record wrote the run's 21 figures to
 ``runs/signoff.csv`` instead of comparing them.
 
+The project's own checks of ``make signoff`` followed on the same layout and
+all passed (10 steps, 210 minutes for the whole target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan
+     - 14 of 14 items; 32 chains of 400 to 417 flops, 13,163 scan flops
+   * - utilization
+     - 54.1% at the floorplan, 60.5% placed, 61.7% routed without fill
+   * - threshold flavours
+     - SLVT 0 cells, LVT 28.7%, RVT 71.3%
+   * - clock tree, latest insertion and skew at SS, TT, FF
+     - ``clk_odu`` 320.6, 237.2, 191.6 ps, skew 19.0, 15.6, 16.8 ps;
+       ``clk_flx`` 283.2, 212.5, 174.0 ps, skew 16.3, 14.4, 14.0 ps
+   * - scan shift, four-state after reset, idle gates, OCC pulses
+     - pass, each with its fault twin failing as it must
+   * - idle power of the standard cells at TT
+     - 2.016 mW idle against 31.357 mW at full load, 6.4%
+
 Slack by mode and corner
 ------------------------
 
