@@ -142,7 +142,7 @@ check-clock-tree: $(FINAL_DEF)
 # The check must fail on a layout in which a macro's write clock pin is cut off its tree
 check-clock-tree-fault: $(FINAL_DEF)
 	@mkdir -p $(BUILD_DIR)/fault
-	tests/faults/cut_macro_clock.sh $(FINAL_DEF) $(BUILD_DIR)/fault/unclocked.def
+	tests/cases/faults/cut_macro_clock.sh $(FINAL_DEF) $(BUILD_DIR)/fault/unclocked.def
 	@if $(call check_clock_tree,$(BUILD_DIR)/fault/unclocked.def,$(FINAL_DIR)/$(DESIGN).spef) > $(BUILD_DIR)/fault/check_clock_tree.log 2>&1; then \
 	  echo "The check passed a macro without a clock"; exit 1; \
 	fi
@@ -169,7 +169,7 @@ check-floorplan: $(PLACED).odb
 check-floorplan-fault: $(PLACED).odb
 	@mkdir -p $(BUILD_DIR)/fault
 	cp $(PLACED).def $(BUILD_DIR)/fault/placed.def
-	tests/faults/flipped_macro.sh $(BUILD_DIR)/fault/placed.def
+	tests/cases/faults/flipped_macro.sh $(BUILD_DIR)/fault/placed.def
 	@if $(call check_floorplan,$(BUILD_DIR)/fault/placed.def) > $(BUILD_DIR)/fault/check.log 2>&1; then \
 	  echo "The check passed a flipped macro"; exit 1; \
 	fi

@@ -25,7 +25,7 @@ check-scan-fault:
 	@mkdir -p $(SCAN_FAULT_BUILD)
 	@test -f $(SCAN_NETLIST) || { echo "$@: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
 	cp $(SCAN_NETLIST) $(SCAN_FAULT_BUILD)/swapped.v
-	tests/faults/swapped_scan_inputs.sh $(SCAN_FAULT_BUILD)/swapped.v
+	tests/cases/faults/swapped_scan_inputs.sh $(SCAN_FAULT_BUILD)/swapped.v
 	@if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FAULT_BUILD)/swapped.v \
 	    SCAN_BUILD=$(SCAN_FAULT_BUILD)/run > $(SCAN_FAULT_BUILD)/check.log 2>&1; then \
 	  echo "$@: FAIL, the check passed swapped scan inputs"; exit 1; \
@@ -68,7 +68,7 @@ check-xprop-fault:
 	@rm -rf $(XPROP_FAULT_BUILD)
 	@mkdir -p $(XPROP_FAULT_BUILD)
 	cp -r rtl $(XPROP_FAULT_BUILD)/rtl
-	patch -d $(XPROP_FAULT_BUILD) -p1 < tests/faults/out_valid_no_reset.patch
+	patch -d $(XPROP_FAULT_BUILD) -p1 < tests/cases/faults/out_valid_no_reset.patch
 	@if $(MAKE) --no-print-directory check-xprop XPROP_RTL=$(XPROP_FAULT_BUILD)/rtl \
 	    XPROP_BUILD=$(XPROP_FAULT_BUILD) > $(XPROP_FAULT_BUILD)/check.log 2>&1; then \
 	  echo "$@: FAIL, the check passed an output valid register without reset"; exit 1; \
@@ -129,7 +129,7 @@ check-idle-gates-fault:
 	@rm -rf $(IDLE_GATES_FAULT_BUILD)
 	@mkdir -p $(IDLE_GATES_FAULT_BUILD)
 	cp -r rtl $(IDLE_GATES_FAULT_BUILD)/rtl
-	patch -d $(IDLE_GATES_FAULT_BUILD) -p1 < tests/faults/message_resent.patch
+	patch -d $(IDLE_GATES_FAULT_BUILD) -p1 < tests/cases/faults/message_resent.patch
 	@if $(MAKE) --no-print-directory check-idle-gates IDLE_GATES_RTL=$(IDLE_GATES_FAULT_BUILD)/rtl \
 	    IDLE_GATES_BUILD=$(IDLE_GATES_FAULT_BUILD) > $(IDLE_GATES_FAULT_BUILD)/check.log 2>&1; then \
 	  echo "$@: FAIL, the check passed a table message sent without end"; exit 1; \

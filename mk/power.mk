@@ -50,7 +50,7 @@ check-idle-power:
 check-idle-power-fault:
 	@mkdir -p $(POWER_DIR)/fault
 	cp $(POWER_NETLIST) $(POWER_DIR)/fault/open_gates.v
-	tests/faults/open_root_gates.sh $(POWER_DIR)/fault/open_gates.v
+	tests/cases/faults/open_root_gates.sh $(POWER_DIR)/fault/open_gates.v
 	@if $(call power_check,$(POWER_DIR)/fault,$(POWER_DIR)/fault/open_gates.v) > $(POWER_DIR)/fault/check.log 2>&1; then \
 	  cat $(POWER_DIR)/fault/check.log; echo "The check passed root gates held open"; exit 1; \
 	fi
@@ -71,7 +71,7 @@ check-vt:
 check-vt-fault:
 	@mkdir -p $(POWER_DIR)/fault
 	cp $(VT_DEF) $(POWER_DIR)/fault/slvt.def
-	tests/faults/slvt_cells.sh $(POWER_DIR)/fault/slvt.def
+	tests/cases/faults/slvt_cells.sh $(POWER_DIR)/fault/slvt.def
 	@if $(call check_vt,$(POWER_DIR)/fault/slvt.def) > $(POWER_DIR)/fault/vt.log 2>&1; then \
 	  cat $(POWER_DIR)/fault/vt.log; echo "The check passed half the cells in SLVT"; exit 1; \
 	fi
