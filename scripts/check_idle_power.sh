@@ -117,6 +117,23 @@ done
 [ -n "$idle" ] && [ -n "$load" ] || fail "no standard-cell power"
 awk -v load="$load" 'BEGIN { exit !(load > 0) }' || fail "no full-load power"
 ratio=$(awk -v idle="$idle" -v load="$load" 'BEGIN { printf "%.1f", 100 * idle / load }')
+
+# Show what the standard-cell figure of each window holds
+printf 'check-idle-power: %-34s %10s %10s\n' "standard cells at TT (mW)" idle "full load"
+for name in sequential combinational clock root_gates occ cells; do
+  idle_part=$(value ${name}_mw idle)
+  load_part=$(value ${name}_mw load)
+  [ -n "$idle_part" ] && [ -n "$load_part" ] || fail "no figure $name in the power reports"
+  case $name in
+    sequential) label="registers" ;;
+    combinational) label="logic" ;;
+    clock) label="clock network" ;;
+    root_gates) label="root clock gates, counted above" ;;
+    occ) label="OCC cells, counted above" ;;
+    cells) label="total" ;;
+  esac
+  printf 'check-idle-power: %-34s %10.3f %10.3f\n' "$label" "$idle_part" "$load_part"
+done
 printf 'check-idle-power: idle %.3f mW, full load %.3f mW, standard cells at the typical corner\n' "$idle" "$load"
 echo "check-idle-power: idle is $ratio% of full load (at most $IDLE_POWER_MAX_PCT%)"
 awk -v ratio="$ratio" -v most="$IDLE_POWER_MAX_PCT" 'BEGIN { exit !(ratio <= most) }' || fail "idle power above $IDLE_POWER_MAX_PCT% of full load"

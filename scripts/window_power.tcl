@@ -169,11 +169,36 @@ set cells [expr {$power(Total) - $macro_power - $power(Pad)}]
 puts [format "  %-14s %43.4f, excluded" "[llength $macros] macros" [expr {1000.0 * $macro_power}]]
 puts [format "Standard cells: %.4f mW, parasitics %s" [expr {1000.0 * $cells}] $parasitics]
 
+# Split out the root clock gates and the OCCs
+# A window without clock power would mean that the clock nets lost their activity.
+if {$power(Clock) <= 0.0} {
+  fail "no clock network power"
+}
+set gate_power 0.0
+set gate_count 0
+set occ_power 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_occ_* $name]} {
+    set occ_power [expr {$occ_power + [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]}]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate_power [expr {$gate_power + [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]}]
+    incr gate_count
+  }
+}
+puts [format "  %d root clock gates %.4f mW and the OCC cells %.4f mW, counted in the groups above" \
+  $gate_count [expr {1000.0 * $gate_power}] [expr {1000.0 * $occ_power}]]
+
 # Hand the figures to the caller
 set report [open $::env(POWER_REPORT) w]
 puts $report "cells_mw [expr {1000.0 * $cells}]"
 puts $report "total_mw [expr {1000.0 * $power(Total)}]"
 puts $report "macros_mw [expr {1000.0 * $macro_power}]"
+foreach group {Sequential Combinational Clock} {
+  puts $report "[string tolower $group]_mw [expr {1000.0 * $power($group)}]"
+}
+puts $report "root_gates_mw [expr {1000.0 * $gate_power}]"
+puts $report "occ_mw [expr {1000.0 * $occ_power}]"
 puts $report "window_ns $window_ns"
 puts $report "annotated_pins $annotated"
 puts $report "pins $pins"
