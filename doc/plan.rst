@@ -130,6 +130,88 @@ Clock gates, clock multiplexers, synchronizers and the SRAM macros are used
 only through the wrappers ``clock_gate``, ``clock_mux``, ``sync_cell`` and
 ``regfile_128x64``.
 
+Cells and flops
+~~~~~~~~~~~~~~~
+
+At twelve clients, the fewest that the requirements allow, the synthesized
+block has 83,966 cells and 13,173 flops. The layout of run route-5 has 94,858
+placed cells with its clock trees and hold buffers, and 13,279 um2 of cells
+without macros, taps and fill. The first plan estimated about 50,000 cells and
+kept to 12,000 flops. Most of the difference is the look-ahead, which design
+review cases R2 and R3 set at five 64-bit blocks per client. Its 60 entries of
+79 bits are 4,740 flops, 3,840 of them payload, and with the lane multiplexers
+that read them they take 22,179 cells. The fifth block alone is 948 flops.
+Every cell count in the requirements is an estimate, so the design is sized
+by its function and is not cut to meet one.
+
+.. list-table:: Flops and cells of each unit at NUM_CLIENTS = 12, counted by
+   module in a synthesis of the RTL of commit cf95e45 (the RTL frozen at
+   bc69697) by the project's synthesis script with one added setting, which
+   keeps every module as a group but optimizes across the borders. That run
+   gives the same cells, type by type, as the flat netlist of the build.
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - unit
+     - flops
+     - cells
+   * - ``occ`` (two)
+     - 10
+     - 26
+   * - ``reset_sync`` (two)
+     - 6
+     - 8
+   * - ``flx_input``
+     - 268
+     - 486
+   * - ``oh_framer`` (two)
+     - 348
+     - 1,987
+   * - ``slot_demux`` (two)
+     - 422
+     - 1,971
+   * - ``slot_buffer``, eight macros included
+     - 1,920
+     - 7,391
+   * - ``fill_tracker``
+     - 538
+     - 2,022
+   * - ``calendar_sync``
+     - 1,082
+     - 6,647
+   * - ``fetch_engine``
+     - 364
+     - 5,152
+   * - ``lookahead``
+     - 4,740
+     - 22,179
+   * - ``read_scheduler``
+     - 1,879
+     - 21,826
+   * - ``idle_adaptor``
+     - 12
+     - 54
+   * - ``config_regs``
+     - 1,289
+     - 4,173
+   * - ``out_stage``
+     - 271
+     - 3,092
+   * - top-level glue
+     - 24
+     - 6,952
+   * - total
+     - 13,173
+     - 83,966
+
+The top-level glue holds the six root clock gates with their enables, the two
+domain-in-reset synchronizers, the counters that hold the request and
+configuration gates open, the Gray parity registers of the request event and
+the tie cells. Most of its cells, though, are logic that the optimization
+shared between units and left at the top level. The idle adaptor has few
+registers of its own, and the grouping put most of its logic with the units
+around it or at the top level.
+
 Slot buffer
 ~~~~~~~~~~~
 
@@ -728,13 +810,44 @@ Every functional flop except the OCCs' is a scan flop (ASAP7 ``SDFH``),
 swapped after the floorplan and stitched by location after the first global
 placement into 32 chains of at most 420 flops. No chain mixes ``clk_flx`` and
 ``clk_odu`` flops or ends on a synchronizer's first stage. The clock gates take
-``scan_en`` on their test enable. 32 x 420 = 13,440 flops fit, and the design
-keeps to 12,000 or fewer to leave 10% of the chain capacity.
+``scan_en`` on their test enable.
 
-Because no chain mixes the domains, each domain fills whole chains. The
-4,003 ``clk_flx`` scan flops take 10 chains, which leaves 22 chains, or 9,240
-flops, for ``clk_odu``. The ``clk_odu`` count is therefore the one to watch
-when the read side grows.
+The flop bound is the capacity of the chains, 32 x 420 = 13,440 flops. The
+first plan kept 10% of it free by a bound of 12,000 flops. That margin is
+dropped, because the look-ahead cannot lose its fifth block without breaking
+the request contract. The block has 13,173 flops, and the 10 flops of the two
+OCCs stay outside the chains.
+
+Because no chain mixes the domains, each domain fills whole chains. The spare
+capacity of a domain, its chains x 420 less its scan flops, is what a later
+functional change can add in that domain before a chain must move. The table
+counts it from the chains of run route-5.
+
+.. list-table:: Spare chain capacity of each domain, run route-5
+   :header-rows: 1
+
+   * - domain
+     - chains
+     - chain lengths
+     - scan flops
+     - capacity
+     - spare
+   * - ``clk_flx``
+     - 10
+     - 400 to 401
+     - 4,003
+     - 4,200
+     - 197
+   * - ``clk_odu``
+     - 22
+     - 416 to 417
+     - 9,160
+     - 9,240
+     - 80
+
+The ``clk_odu`` count is the one to watch when the read side grows. Beyond 80
+more ``clk_odu`` flops a chain has to move from ``clk_flx``, and ``clk_flx``
+can give one up only after losing 223 flops, since nine chains hold 3,780.
 
 Floorplan
 ---------
