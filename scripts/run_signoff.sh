@@ -47,7 +47,7 @@ step clock-tree make check-clock-tree check-clock-tree-fault
 step scan make check-scan check-scan-fault SCAN_NETLIST=build/imp_mapper/final/imp_mapper.v
 step xprop make check-xprop check-xprop-fault
 step idle-gates make check-idle-gates check-idle-gates-fault
-step occ make occ-sim check-occ-netlist check-occ-netlist-fault
+step occ make occ-sim check-occ-netlist check-occ-netlist-fault OCC_NETLIST=build/imp_mapper/final/imp_mapper.v
 step idle-power make check-idle-power POWER_LAYOUT=final
 
 echo "signoff: failed steps: ${failures[*]:-none}"
