@@ -51,21 +51,22 @@ $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb): $(BUILD_DIR)/%.odb:
 floorplan: $(FLOORPLAN).odb
 place: $(PLACED).odb
 
-# Clock trees, routing and fill, each from the one before
-ROUTE_STAGES := 11_cts 12_global_route 13_detail_route 14_fill
+# Clock trees, routing, the ECO stage and fill, each from the one before
+ROUTE_STAGES := 11_cts 12_global_route 13_detail_route 14_eco 15_fill
 ROUTE_INPUTS := flow/common.tcl flow/settings.tcl $(SDC_FUNC) constraints/common.tcl
-FILLED := $(BUILD_DIR)/14_fill
+FILLED := $(BUILD_DIR)/15_fill
 
 $(BUILD_DIR)/11_cts.odb: $(PLACED).odb flow/cts.tcl $(ROUTE_INPUTS)
 $(BUILD_DIR)/12_global_route.odb: $(BUILD_DIR)/11_cts.odb flow/global_route.tcl $(ROUTE_INPUTS)
 $(BUILD_DIR)/13_detail_route.odb: $(BUILD_DIR)/12_global_route.odb flow/detail_route.tcl $(ROUTE_INPUTS)
-$(BUILD_DIR)/14_fill.odb: $(BUILD_DIR)/13_detail_route.odb flow/fill.tcl $(ROUTE_INPUTS)
+$(BUILD_DIR)/14_eco.odb: $(BUILD_DIR)/13_detail_route.odb flow/eco.tcl $(ROUTE_INPUTS)
+$(BUILD_DIR)/15_fill.odb: $(BUILD_DIR)/14_eco.odb flow/fill.tcl $(ROUTE_INPUTS)
 
 $(foreach stage,$(ROUTE_STAGES),$(BUILD_DIR)/$(stage).odb): $(BUILD_DIR)/%.odb:
 	@mkdir -p $(LOGS)
 	@echo "Layout stage $*"
 	$(ROUTER) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || (tail -30 $(LOGS)/$*.log; exit 1)
-	@grep -E "^(Clock [a-z_]+:|Design area|Scene|Overflow|Antennas|Violations|Fill|Cells)" $(LOGS)/$*.log || true
+	@grep -E "^(Clock [a-z_]+:|Design area|Scene|Overflow|Antennas|Violations|ECO|Fill|Cells)" $(LOGS)/$*.log || true
 
 clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def)

@@ -1,7 +1,7 @@
 # Filler cells
 
 source flow/common.tcl
-open_stage 13_detail_route
+open_stage 14_eco
 
 # Drop the keep-out strips beside the macro pins before filling
 # They only steer placement, and left unfilled they split each channel row's n-well, so the
@@ -22,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Fill: $fillers filler cells"
 check_supplies
-save_stage 14_fill
+save_stage 15_fill

@@ -1,7 +1,7 @@
 # Final layout, netlists and parasitics
 
 source flow/common.tcl
-open_stage 14_fill $timing_corners
+open_stage 15_fill $timing_corners
 set ::clock_tree_built 1
 time_design
 set scenes [concat $timing_corners [add_shift_mode $timing_corners]]
