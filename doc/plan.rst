@@ -954,6 +954,32 @@ power. In run signoff-4 the idle window drew 0.84 mW in registers, 0.40 mW in
 logic and 0.78 mW in the clock network, 2.016 mW in all, which is 6.4% of
 31.36 mW.
 
+ECO stage
+---------
+
+The layout flow has an ECO stage (``flow/eco.tcl``) between detailed routing
+and fill, which saves its database as ``14_eco``. It times the routed layout
+in the modes func and shift at SS and FF, on the parasitics extracted after
+detailed routing, and repairs only what misses the routing margins of the
+flow's settings (5 ps of setup and 10 ps of hold slack) or a slew,
+capacitance or fanout limit. The new and resized cells are then legalized with
+every other cell locked, only the nets whose pins changed are routed again,
+and the layout is extracted once more. When nothing misses, the database is
+saved unchanged. On the layout of run route-5 every scene meets both margins
+(+26.5 ps of setup at SS, +11.4 ps of hold at FF), so the stage changes
+nothing there. The stage log gives the worst slack of each scene and the
+violation counts before and after, on lines that begin with ``ECO``.
+
+A later functional or metal-only change starts from the ``14_eco`` database.
+The frozen RTL and scripts stay as they are, so that make still rebuilds that
+database, and the change is a script that patches a copy of it, with any RTL
+or test change as a patch in ``eco/``. You make the edits between
+``global_route -start_incremental`` and ``global_route -end_incremental``,
+destroy the wires of every net whose pins changed, and route in detail with
+the settings of the ECO stage. Fill, the final layout and the views then take
+the patched database in place of ``14_eco``, under a sign-off configuration
+of its own with the same limits.
+
 Protocol rules from the models
 ------------------------------
 
