@@ -53,7 +53,7 @@ place: $(PLACED).odb
 
 # Clock trees, routing, the ECO stage and fill, each from the one before
 ROUTE_STAGES := 11_cts 12_global_route 13_detail_route 14_eco 15_fill
-ROUTE_INPUTS := flow/common.tcl flow/settings.tcl $(SDC_FUNC) constraints/common.tcl
+ROUTE_INPUTS := flow/common.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl
 FILLED := $(BUILD_DIR)/15_fill
 
 $(BUILD_DIR)/11_cts.odb: $(PLACED).odb flow/cts.tcl $(ROUTE_INPUTS)

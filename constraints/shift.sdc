@@ -4,7 +4,13 @@
 # In shift test_mode and scan_en are high, so both OCCs pass clk_scan into their trees
 # and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# OCC clock multiplexers
+# The selects are held here rather than scan_en, so that scan_en is timed from its port to
+# every scan enable and clock gate test enable against clk_scan. A select is test_mode and
+# scan_en, so clk_scan reaches the trees only while scan_en is high.
+set_case_analysis 0 [get_pins {u_occ_flx.u_clock_mux.u_mux/A2 u_occ_odu.u_clock_mux.u_mux/A2}]
+set_case_analysis 1 [get_pins {u_occ_flx.u_clock_mux.u_mux/B2 u_occ_odu.u_clock_mux.u_mux/B2}]
 
 source constraints/common.tcl
 source /opt/signoff/sdc.tcl
