@@ -98,25 +98,33 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	@tail -3 $(LOGS)/gds.log
 
 clean-route:
-	rm -rf $(foreach stage,$(ROUTE_STAGES),$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def) $(FINAL_DIR) $(BUILD_DIR)/views
+	rm -rf $(foreach stage,$(ROUTE_STAGES),$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def) $(FINAL_DIR) $(BUILD_DIR)/views $(BUILD_DIR)/view_constraints
 
-# Hand-off views, each Liberty corner and each mode in a session of its own
+# Hand-off views
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).v \
+  $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SDCS)
+VIEW_CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/common.tcl
 
-.PHONY: views
+.PHONY: views check-view-arcs-fault
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEW=liberty VIEW_CORNER=$* $(ROUTER) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+# Liberty models, one mode at one corner in each session
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/common.tcl
+$(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/views.tcl $(VIEW_CONSTRAINTS) scripts/check_view_arcs.py
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=liberty VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) $(ROUTER) flow/views.tcl \
+	  > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+	python3 scripts/check_view_arcs.py --mode $(call view_mode,$*) --netlist $(FINAL_DIR)/$(DESIGN).v $@
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) flow/views.tcl $(VIEW_CONSTRAINTS)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=sdc VIEW_MODE=$* $(ROUTER) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 
@@ -129,6 +137,22 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DI
 	cp $< $@
 
 $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef: $(FINAL_DEF)
+
+# Each view check must fail on a planted fault
+VIEW_FAULTS := $(BUILD_DIR)/fault/views
+
+# A shift view without the setup arc of scan_en
+check-view-arcs-fault: $(VIEWS_DIR)/$(DESIGN)_shift_slow.lib
+	@mkdir -p $(VIEW_FAULTS)
+	tests/cases/faults/drop_scan_en_setup.sh $< $(VIEW_FAULTS)/shift_slow.lib
+	@if python3 scripts/check_view_arcs.py --mode shift --netlist $(FINAL_DIR)/$(DESIGN).v $(VIEW_FAULTS)/shift_slow.lib \
+	    > $(VIEW_FAULTS)/check_view_arcs.log 2>&1; then \
+	  echo "$@: FAIL, the check passed a view without the setup arc of scan_en"; exit 1; \
+	fi
+	@grep -E "^check-view-arcs: (scan_en|FAIL)" $(VIEW_FAULTS)/check_view_arcs.log
+	@grep -q "^check-view-arcs: scan_en has no setup arc to clk_scan" $(VIEW_FAULTS)/check_view_arcs.log \
+	  || { echo "$@: FAIL, the missing arc was not reported"; exit 1; }
+	@echo "$@: PASS, the check failed on the missing arc, as it must"
 
 # Clock tree insertion and skew on the final layout, at three corners
 .PHONY: check-clock-tree check-clock-tree-fault

@@ -6,9 +6,6 @@ set views $build/views
 set final $build/final
 file mkdir $views
 
-# The port budgets follow the tree, so the parasitics are read before the constraints,
-# and again after them for the loads that they set.
-
 # Copy a constraint file without its set_driving_cell lines, sourced files too
 # A driving cell on the clock ports would count into every arc of the timing model.
 proc copy_without_drivers {from to} {
@@ -32,20 +29,43 @@ proc copy_without_drivers {from to} {
 
 switch $view {
   liberty {
-    # One corner per session, so that no other corner's delays mix into the model
+    # One corner and one mode per session, so that no other corner's delays mix into the model
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
     read_libraries [list $corner]
     read_db $final/$design.odb
     set ::clock_tree_built 1
-    set sdc $views/sdc_without_drivers/[file tail $::env(SDC_FUNC)]
+
+    # Copy the mode's constraints into a folder of the session's own
+    set sdc $build/view_constraints/${mode}_$corner/[file tail $::env(SDC_[string toupper $mode])]
     file mkdir [file dirname $sdc]
-    copy_without_drivers $::env(SDC_FUNC) $sdc
+    copy_without_drivers $::env(SDC_[string toupper $mode]) $sdc
+
+    # Read the parasitics before the constraints and again after them
+    # The port budgets follow the tree, and the second read takes the loads that the constraints set.
     read_spef $final/$design.spef
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+
+    # Hold the OCC multiplexers on clk_scan at their select pins and free scan_en
+    # A case analysis on the scan_en port would leave its SE and TE pins untimed in the model.
+    # Where the mode's SDC already holds the select pins, these lines change nothing.
+    # The multiplexer is an AO22 with the scan clock on B1 and the select on B2.
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports $scan_enable_port]
+      set muxes [get_cells u_occ_*.u_clock_mux.u_mux]
+      if {[llength $muxes] != 2} {
+        error "found [llength $muxes] OCC multiplexers, not 2"
+      }
+      foreach mux $muxes {
+        set_case_analysis 1 [get_pins [get_full_name $mux]/B2]
+        set_case_analysis 0 [get_pins [get_full_name $mux]/A2]
+      }
+    }
+
     read_spef $final/$design.spef
     report_clock_latency
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
   }
   sdc {
     # Constraints of one mode as they stand on the built tree
