@@ -110,7 +110,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).v \
   $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SDCS)
 VIEW_CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/common.tcl
 
-.PHONY: views check-view-arcs-fault
+.PHONY: views check-view-arcs-fault check-view-sdc-fault
 
 views: $(VIEW_FILES)
 
@@ -124,9 +124,11 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/views.tcl $(VIEW_C
 	  > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 	python3 scripts/check_view_arcs.py --mode $(call view_mode,$*) --netlist $(FINAL_DIR)/$(DESIGN).v $@
 
-$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) flow/views.tcl $(VIEW_CONSTRAINTS)
+# Constraints of each mode, written out so that they source nothing
+$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) flow/views.tcl $(VIEW_CONSTRAINTS) scripts/check_view_sdc.py
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=sdc VIEW_MODE=$* $(ROUTER) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+	python3 scripts/check_view_sdc.py $@
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
@@ -153,6 +155,18 @@ check-view-arcs-fault: $(VIEWS_DIR)/$(DESIGN)_shift_slow.lib
 	@grep -q "^check-view-arcs: scan_en has no setup arc to clk_scan" $(VIEW_FAULTS)/check_view_arcs.log \
 	  || { echo "$@: FAIL, the missing arc was not reported"; exit 1; }
 	@echo "$@: PASS, the check failed on the missing arc, as it must"
+
+# A hand-off SDC that sources the sign-off helper by its installed path
+check-view-sdc-fault: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	@mkdir -p $(VIEW_FAULTS)
+	tests/cases/faults/sourced_sdc_helper.sh $< $(VIEW_FAULTS)/func.sdc
+	@if python3 scripts/check_view_sdc.py $(VIEW_FAULTS)/func.sdc > $(VIEW_FAULTS)/check_view_sdc.log 2>&1; then \
+	  echo "$@: FAIL, the check passed an SDC with a source line"; exit 1; \
+	fi
+	@grep -E "^check-view-sdc: " $(VIEW_FAULTS)/check_view_sdc.log | sed -n '1,3p;$$p'
+	@grep -q "source command" $(VIEW_FAULTS)/check_view_sdc.log && grep -q "absolute path" $(VIEW_FAULTS)/check_view_sdc.log \
+	  || { echo "$@: FAIL, the source line or its path was not reported"; exit 1; }
+	@echo "$@: PASS, the check failed on the source line, as it must"
 
 # Clock tree insertion and skew on the final layout, at three corners
 .PHONY: check-clock-tree check-clock-tree-fault
