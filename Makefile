@@ -106,11 +106,12 @@ VIEW_MODES := func shift capture
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+CHAIN_DESCRIPTION := $(VIEWS_DIR)/$(DESIGN)_chains.stil
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).v \
-  $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SDCS)
+  $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SDCS) $(CHAIN_DESCRIPTION)
 VIEW_CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/common.tcl
 
-.PHONY: views check-view-arcs-fault check-view-sdc-fault
+.PHONY: views check-view-arcs-fault check-view-sdc-fault check-chain-description-fault
 
 views: $(VIEW_FILES)
 
@@ -140,6 +141,16 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DI
 
 $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef: $(FINAL_DEF)
 
+# Scan chains traced through the final netlist, checked against the stitch list and the shift tracer
+SCAN_TRACE := $(BUILD_DIR)/reports/scan_trace.txt
+CHAIN_LEFS := $(CELL_LEFS) $(MACRO_LEF)
+describe_chains = python3 scripts/chain_description.py --netlist $(1) --lef $(CHAIN_LEFS) --out $(2)
+
+$(CHAIN_DESCRIPTION): $(FINAL_DIR)/$(DESIGN).v scripts/chain_description.py scripts/scan_chains.py
+	@mkdir -p $(VIEWS_DIR) $(dir $(SCAN_TRACE))
+	python3 scripts/scan_chains.py $< $(SCAN_TRACE) > $(LOGS)/scan_trace.log 2>&1 || (tail -5 $(LOGS)/scan_trace.log; exit 1)
+	$(call describe_chains,$<,$@) --stitch $(BUILD_DIR)/scan_chains.txt --trace $(SCAN_TRACE)
+
 # Each view check must fail on a planted fault
 VIEW_FAULTS := $(BUILD_DIR)/fault/views
 
@@ -167,6 +178,19 @@ check-view-sdc-fault: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	@grep -q "source command" $(VIEW_FAULTS)/check_view_sdc.log && grep -q "absolute path" $(VIEW_FAULTS)/check_view_sdc.log \
 	  || { echo "$@: FAIL, the source line or its path was not reported"; exit 1; }
 	@echo "$@: PASS, the check failed on the source line, as it must"
+
+# A netlist in which a clk_flx chain and a clk_odu chain trade the clocks of one flop each
+check-chain-description-fault: $(FINAL_DIR)/$(DESIGN).v
+	@mkdir -p $(VIEW_FAULTS)
+	tests/cases/faults/traded_scan_clocks.sh $< $(BUILD_DIR)/scan_chains.txt $(VIEW_FAULTS)/traded.v
+	@if $(call describe_chains,$(VIEW_FAULTS)/traded.v,$(VIEW_FAULTS)/traded.stil) --stitch $(BUILD_DIR)/scan_chains.txt \
+	    > $(VIEW_FAULTS)/chain_description.log 2>&1; then \
+	  echo "$@: FAIL, the description passed chains that mix domains"; exit 1; \
+	fi
+	@grep -E "FAIL|mixes" $(VIEW_FAULTS)/chain_description.log | sed -n '1,4p;$$p'
+	@test $$(grep -c "mixes clk_flx and clk_odu" $(VIEW_FAULTS)/chain_description.log) -eq 2 \
+	  || { echo "$@: FAIL, the two mixed chains were not both reported"; exit 1; }
+	@echo "$@: PASS, the description failed on the mixed chains, as it must"
 
 # Clock tree insertion and skew on the final layout, at three corners
 .PHONY: check-clock-tree check-clock-tree-fault

@@ -849,6 +849,23 @@ The ``clk_odu`` count is the one to watch when the read side grows. Beyond 80
 more ``clk_odu`` flops a chain has to move from ``clk_flx``, and ``clk_flx``
 can give one up only after losing 223 flops, since nine chains hold 3,780.
 
+Chain description
+~~~~~~~~~~~~~~~~~
+
+``make views`` traces the chains through the final netlist and writes them for
+ATPG as ``imp_mapper_chains.stil``, in STIL (IEEE 1450), with one
+``ScanStructures`` block for each capture clock (``clk_flx`` and ``clk_odu``).
+Each ``ScanChain`` names its ``ScanIn`` and ``ScanOut`` port, its
+``ScanLength``, ``clk_scan`` as its ``ScanMasterClock`` and, under
+``ScanCells``, the flop instances in order from ``scan_in`` to ``scan_out``.
+The ``SDFH`` has only a ``QN`` output, so every link between two flops
+inverts. A ``!`` before a cell marks an odd number of inversions on the link
+into it, which makes the parity of a cell relative to ``scan_in`` the count of
+``!`` up to it, and ``ScanInversion`` gives the parity at ``scan_out``. The
+generator writes nothing and fails when a chain is broken or mixes the
+domains, when a flop sits on two chains or on none, or when a chain differs
+from the stitch stage's list or from the shift check's length and parity.
+
 Floorplan
 ---------
 
