@@ -107,7 +107,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 CHAIN_DESCRIPTION := $(VIEWS_DIR)/$(DESIGN)_chains.stil
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).v \
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).v \
   $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SDCS) $(CHAIN_DESCRIPTION)
 VIEW_CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/common.tcl
 
@@ -135,7 +135,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=lef $(ROUTER) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || (tail -20 $(LOGS)/views_lef.log; exit 1)
 
-$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

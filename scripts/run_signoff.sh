@@ -45,6 +45,7 @@ step utilization make check-utilization
 step vt make check-vt POWER_LAYOUT=final
 step clock-tree make check-clock-tree check-clock-tree-fault
 step scan make check-scan check-scan-fault SCAN_NETLIST=build/imp_mapper/final/imp_mapper.v
+step views make check-view-arcs-fault check-view-sdc-fault check-chain-description-fault
 step xprop make check-xprop check-xprop-fault
 step idle-gates make check-idle-gates check-idle-gates-fault
 step occ make occ-sim check-occ-netlist check-occ-netlist-fault OCC_NETLIST=build/imp_mapper/final/imp_mapper.v
