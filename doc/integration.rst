@@ -47,8 +47,8 @@ one mode at one corner, so that no other corner's delays mix into it.
    * - ``imp_mapper_func.sdc``, ``imp_mapper_shift.sdc``,
        ``imp_mapper_capture.sdc``
      - the constraints of each mode as they stand on the built clock tree
-   * - ``imp_mapper.chains``
-     - the scan chain description: for each chain its domain, scan input and
+   * - ``imp_mapper_chains.stil``
+     - the scan chain description in STIL: for each chain its domain, scan input and
        output, length and flops in shift order with their polarity
 
 The SDC of each mode stands alone. The flow writes it with every command

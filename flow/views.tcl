@@ -46,23 +46,6 @@ switch $view {
     read_spef $final/$design.spef
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-
-    # Hold the OCC multiplexers on clk_scan at their select pins and free scan_en
-    # A case analysis on the scan_en port would leave its SE and TE pins untimed in the model.
-    # Where the mode's SDC already holds the select pins, these lines change nothing.
-    # The multiplexer is an AO22 with the scan clock on B1 and the select on B2.
-    if {$mode eq "shift"} {
-      unset_case_analysis [get_ports $scan_enable_port]
-      set muxes [get_cells u_occ_*.u_clock_mux.u_mux]
-      if {[llength $muxes] != 2} {
-        error "found [llength $muxes] OCC multiplexers, not 2"
-      }
-      foreach mux $muxes {
-        set_case_analysis 1 [get_pins [get_full_name $mux]/B2]
-        set_case_analysis 0 [get_pins [get_full_name $mux]/A2]
-      }
-    }
-
     read_spef $final/$design.spef
     report_clock_latency
     write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
