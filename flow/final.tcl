@@ -24,6 +24,15 @@ foreach corner $timing_corners {
 report_stage final
 report_corners $scenes
 
+# Report the scan enable tree in shift mode, latest at SS and earliest at FF
+# Its latest arrival after the port is how long scan_en takes to settle, which the tester
+# must wait after scan_en falls before it raises a capture trigger.
+set reports $build/reports
+report_checks -path_delay max -scenes shift_slow -through [get_nets $scan_enable_port] \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/scan_enable.txt
+report_checks -path_delay min -scenes shift_fast -through [get_nets $scan_enable_port] \
+  -format full_clock_expanded -digits 1 >> $reports/scan_enable.txt
+
 # Count cells and area without fill and taps
 set cells 0
 set area 0.0
