@@ -140,6 +140,15 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - no marker beyond a stock block's
      - 13,279 without macros, taps and fill
+   * - `route-6 <route-6.rst>`_
+     - commit 6f253ea, scan_en timed in shift, ECO stage
+     - GDS
+     - +28.7 (worst of both)
+     - 0
+     - +11.9
+     - none
+     - 0
+     - 13,346 without macros, taps and fill
 
 ``runs/signoff.csv`` holds the main figures of run signoff-4, written by
 ``make signoff SIGNOFF_RECORD=1`` (``signoff run --record``). Later whole runs
