@@ -796,13 +796,15 @@ each of them on the RTL (``make occ-sim``) and on the final netlist of route-5
      - The capture pulse ends at most 5.5 cycles after the trigger. OCC
        simulation, with ``scan_en`` raised at exactly 6 cycles.
    * - ``scan_en`` falling to trigger
-     - 0 at the OCC
-     - 0 at the OCC
+     - at least 1.50 ns
+     - at least 1.50 ns
      - The OCC itself needs no wait once ``scan_en`` is low at its clock
-       multiplexer (simulated with the trigger 1 ps after ``scan_en``).
-       You must add the settling time of the ``scan_en`` tree at SS, so
-       that every scan flop and root clock gate sees ``scan_en`` low before
-       the launch pulse.
+       multiplexer (simulated with the trigger 1 ps after ``scan_en``). The
+       wait is the settling time of the ``scan_en`` tree at SS, so that
+       every scan flop and root clock gate sees ``scan_en`` low before the
+       launch pulse. Its latest path, to the test enable of the read side's
+       root gate, arrives 1,496 ps after the pin in the final stage of run
+       route-6. The trigger's own latency is not credited.
    * - ``clk_scan`` while ``scan_en`` changes
      - low, both pulse gates closed
      - low, both pulse gates closed
@@ -813,7 +815,8 @@ each of them on the RTL (``make occ-sim``) and on the final netlist of route-5
 A trigger held high for one ``clk_scan`` period and low for at least one, with
 ``scan_en`` raised one ``clk_scan`` period or more after the trigger, meets
 the trigger rows for both domains, since 10 ns exceeds 6 cycles of either
-clock. The settling time of the ``scan_en`` tree remains yours to add.
+clock, and a trigger one ``clk_scan`` period after ``scan_en`` falls meets
+the settling time of its tree.
 
 The two OCC runs of seed 1 gave these lines (excerpts), first on the RTL and
 then on the final netlist of route-5, where the netlist's OCCs take the place
