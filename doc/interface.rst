@@ -315,6 +315,22 @@ is free. A client number of ``NUM_CLIENTS`` or above is ignored by opcodes 1 to
 After a reset of the ``clk_odu`` logic every client's channel is 0, its low
 mark 8 and its high mark 16, and every counter and sticky flag is 0.
 
+The mapper does not check the limits of the marks. It stores any value as
+written and answers status 0, and the idle adaptor and the recovery use the
+marks as they stand. Outside the limits you can expect the following.
+
+- With a low mark below 8 the visible fill can be shorter than a word, which
+  then ends as Client states describes for a client that runs dry.
+- With a middle below 4 (see Client states) a client can restart with fewer
+  blocks of visible fill than a word asks for, down to the restart block
+  alone, so its first word after the restart can already run dry.
+- With a high mark below the low mark the fill can be under the low mark and
+  over the high mark at once. The adaptor then inserts an idle when the last
+  block sent was an idle, and deletes one only in a word without insertion.
+- With a high mark of 23 x n or more no idle is deleted before the ring
+  overflows. With a middle above 23 x n a recovering client overflows before
+  its fill reaches the middle, and it never runs.
+
 Calendar writes
 ~~~~~~~~~~~~~~~
 
@@ -423,10 +439,11 @@ next word, so that word can restart the stream without a local fault before
 it. A lost client that is enabled, and whose causes have cleared, waits for the
 next ring-position snapshot from the ``clk_flx`` side (one arrives every few
 cycles) and becomes recovering. It reads nothing until its visible fill
-reaches the middle between its marks. It then drops blocks up to the first
-idle or ordered set, which is the first block outside a packet, and runs from
-that block. A client that only sends idles or fault ordered sets recovers
-too.
+reaches the middle between its marks (their sum halved and rounded down). It
+then drops blocks up to the first idle or ordered set, which is the first
+block outside a packet, and runs from that block once the visible fill,
+counted from that block, is at the middle again. A client that only sends
+idles or fault ordered sets recovers too.
 
 A client is inside a packet after a data block or an other-control block, and
 outside after an idle or an ordered set. A running client that is asked for
