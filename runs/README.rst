@@ -150,6 +150,10 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - 0
      - 13,346 without macros, taps and fill
 
+Design rules outside the default sample of the drc check are in run
+`drc-1 <drc-1.rst>`_ (two further draws of 59 windows, no marker beyond a
+stock block's rules).
+
 ``runs/signoff.csv`` holds the main figures of run signoff-4, written by
 ``make signoff SIGNOFF_RECORD=1`` (``signoff run --record``). Later whole runs
 compare their figures with it, within 2%.
