@@ -40,6 +40,13 @@ what = "unread_input"
 names = ["req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]", "req_data[25]", "req_data[26]", "req_data[27]"]
 reason = "argument bits 27:20 of a configuration word are defined by no opcode"
 
+# Functional inputs while shifting
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["flx*", "req_*"]
+reason = "in shift the tester holds the functional inputs still, and clk_scan reaches the registers only while scan_en is high, so no register behind these pins takes its data input in this mode"
+
 # Outside pins
 [[crossing]]
 scheme = "synchroniser"
