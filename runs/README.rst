@@ -149,6 +149,15 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - 0
      - 13,346 without macros, taps and fill
+   * - `signoff-5 <signoff-5.rst>`_
+     - commit 0b3b2d6, layout route-6
+     - sign-off, stopped after 9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 13,346 without macros, taps and fill
 
 Design rules outside the default sample of the drc check are in run
 `drc-1 <drc-1.rst>`_ (two further draws of 59 windows, no marker beyond a

@@ -4,7 +4,7 @@ drc-1: design rules in two further window draws
 The sign-off command's drc check runs the kit's deck on a sample of the die's
 294 windows of 10 um, 59 in each run. Run signoff-4 drew one sample. This run
 drew two others on the route-6 layout, whose final DEF, netlist and parasitics
-are byte for byte those of the release run signoff-5 (the GDS differs only in
+are byte for byte those of the release run signoff-6 (the GDS differs only in
 the time stamps of its cells):
 
 .. code-block:: text

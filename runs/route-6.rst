@@ -104,4 +104,5 @@ with a wide margin.
      - none, 0
      - none, 0
 
-The sign-off timing of this layout is run signoff-5.
+The whole sign-off of this layout is run signoff-6. Run signoff-5 stopped
+before it, on a crossing entry that the freed ``scan_en`` called for.
