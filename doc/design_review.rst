@@ -117,8 +117,8 @@ models.
      - Split from LVT figures: 110 ps port and OCC, 50 ps root gate, 190 ps
        tree.
      - insertion-delay script on the first clock tree
-     - closed, ``make check-clock-tree`` on run route-5: 321 ps on
-       ``clk_odu`` and 283 ps on ``clk_flx`` at SS, skew 19 ps and 16 ps
+     - closed, ``make check-clock-tree`` on run route-6: 320 ps on
+       ``clk_odu`` and 284 ps on ``clk_flx`` at SS, skew 19 ps and 17 ps
 
    * - 12
      - No horizontal layer crosses the macro columns on M5 or M7.

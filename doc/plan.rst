@@ -134,9 +134,9 @@ Cells and flops
 ~~~~~~~~~~~~~~~
 
 At twelve clients, the fewest that the requirements allow, the synthesized
-block has 83,966 cells and 13,173 flops. The layout of run route-5 has 94,858
-placed cells with its clock trees and hold buffers, and 13,279 um2 of cells
-without macros, taps and fill. The first plan estimated about 50,000 cells and
+block has 83,966 cells and 13,173 flops. The release layout (run route-6) has
+95,277 placed cells with its clock trees and hold buffers, and 13,346 um2 of
+cells without macros, taps and fill. The first plan estimated about 50,000 cells and
 kept to 12,000 flops. Most of the difference is the look-ahead, which design
 review cases R2 and R3 set at five 64-bit blocks per client. Its 60 entries of
 79 bits are 4,740 flops, 3,840 of them payload, and with the lane multiplexers
@@ -798,8 +798,8 @@ clock's sinks and gives them LVT cells, because left at the south edge beside
 the test pins they cost about 90 ps of insertion. The OCCs' own flops stay on
 the raw port clock and are left out of the tree. The macros' clock pins stay on
 the register tree, which places them within the registers' spread. Measured on
-the routed layout of run route-5 at SS, TT and FF, the latest insertion is
-321, 237 and 192 ps on ``clk_odu`` and 283, 213 and 174 ps on ``clk_flx``, with
+the routed layout of run route-6 at SS, TT and FF, the latest insertion is
+320, 237 and 191 ps on ``clk_odu`` and 284, 213 and 174 ps on ``clk_flx``, with
 a skew of at most 19 ps. A chip that balances the slices against each other
 takes these figures.
 
@@ -982,9 +982,9 @@ flow's settings (5 ps of setup and 10 ps of hold slack) or a slew,
 capacitance or fanout limit. The new and resized cells are then legalized with
 every other cell locked, only the nets whose pins changed are routed again,
 and the layout is extracted once more. When nothing misses, the database is
-saved unchanged. On the layout of run route-5 every scene meets both margins
-(+26.5 ps of setup at SS, +11.4 ps of hold at FF), so the stage changes
-nothing there. The stage log gives the worst slack of each scene and the
+saved unchanged. On the layouts of runs route-5 and route-6 every scene meets
+both margins (+28.7 ps of setup at SS and +11.9 ps of hold at FF in route-6),
+so the stage changes nothing there. The stage log gives the worst slack of each scene and the
 violation counts before and after, on lines that begin with ``ECO``.
 
 A later functional or metal-only change starts from the ``14_eco`` database.
