@@ -9,8 +9,8 @@ serves the ODUflex framer on ``clk_odu`` at its east edge and has its test
 pins on the south edge. Each functional clock passes an on-chip clock
 controller (OCC) inside the block, so you bring the raw clocks to its pins.
 
-Layout figures come from run route-5, and sign-off figures from run
-signoff-4, the whole sign-off of that layout. The ports, formats and registers
+Layout figures come from run route-6, the release layout, and sign-off
+figures from run signoff-6, the release run on that layout. The ports, formats and registers
 are specified in *Interface*, and the architecture in *Montrose-IMP mapper
 specification*. Sections of both are cited here by title.
 
@@ -57,7 +57,7 @@ it, and ``make views`` checks both before it accepts the file.
 
 The slot buffer macro has a typical timing view only. Its delays are derated by
 10% at every corner and its power is taken as 4 mW per macro, so the following
-figures are estimates: the setup and hold slacks of signoff-4, the Liberty
+figures are estimates: the setup and hold slacks of signoff-6, the Liberty
 views, the insertion delay and skew (the macros' clock pins are sinks of the
 trees), the power and the static drop.
 
@@ -74,7 +74,8 @@ wide and 84 nm deep at the die edge, on M4 for the west and east edges and on
 M5 for the south edge. The pins of a group stand 0.48 um apart, and the bits
 of a bus follow in index order, bit 0 to the south on the west and east edges and
 to the west on the south edge. The tables give the pin centres in um from the
-die's lower left corner, read from the final DEF of route-5.
+die's lower left corner, read from the final DEF of route-6, the release
+layout.
 
 .. list-table:: West edge, M4, from south to north
    :header-rows: 1
@@ -197,15 +198,15 @@ abstract shows both layers, but the chip's grid should land on M9.
 
 The static drop must stay within 3% of the supply on each rail, with each
 macro at 4 mW. The drops of the chip's grid and of the block add, so the 3%
-is shared between them. Run signoff-4 measured the block's own share at the
-workload's power (103.6 mW at TT), with the supplies fed at the 12 M9 pins of
+is shared between them. Run signoff-6 measured the block's own share at the
+workload's power (103.7 mW at TT), with the supplies fed at the 12 M9 pins of
 each net.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block, signoff-4
+     - block, signoff-6
      - left to the chip's grid, up to the M9 pins
    * - ``VDD``
      - 0.97%
@@ -214,9 +215,10 @@ each net.
      - 0.93%
      - 2.07%
 
-An unprovisioned slice (both PHYs up, no slot assigned) draws 2.016 mW in its
-standard cells against 31.357 mW at full load, 6.4%, measured at TT on the
-final netlist by the idle power check of ``make signoff`` in signoff-4. The
+An unprovisioned slice (both PHYs up, no slot assigned) draws 2.024 mW in its
+standard cells against 31.446 mW at full load, 6.4%, measured at TT on the
+final netlist by the idle power check of ``make signoff`` in signoff-6, with
+the clock trees and root gates counted in both. The
 macros are not part of these two figures.
 
 Clocks
@@ -231,9 +233,9 @@ Each functional clock passes its OCC, then a root clock gate per unit group,
 then its tree to the registers and to all eight macros. The table gives the
 latest insertion delay from each clock port to its sinks, macro clock pins
 included, and the skew between the sinks, measured by the clock tree check
-(``make check-clock-tree``) of run signoff-4 on the route-5 layout with the
-extracted parasitics. Use these figures to balance the slices against each
-other and against the logic that they talk to.
+(``make check-clock-tree``) of the release run signoff-6 on the route-6
+layout with the extracted parasitics. Use these figures to balance the slices
+against each other and against the logic that they talk to.
 
 .. list-table::
    :header-rows: 1
@@ -244,28 +246,28 @@ other and against the logic that they talk to.
      - skew (ps)
    * - ``clk_odu``
      - SS
-     - 320.6
-     - 19.0
+     - 320.1
+     - 18.9
    * - ``clk_odu``
      - TT
-     - 237.2
-     - 15.6
+     - 236.5
+     - 15.1
    * - ``clk_odu``
      - FF
-     - 191.6
-     - 16.8
+     - 191.2
+     - 17.5
    * - ``clk_flx``
      - SS
-     - 283.2
-     - 16.3
+     - 283.8
+     - 17.1
    * - ``clk_flx``
      - TT
-     - 212.5
-     - 14.4
+     - 212.8
+     - 14.9
    * - ``clk_flx``
      - FF
-     - 174.0
-     - 14.0
+     - 174.1
+     - 14.4
 
 The check does not measure ``clk_scan``, which reaches the same trees through
 the clock multiplexer of each OCC.
@@ -368,7 +370,7 @@ middle of its marks (*Interface*, section Client states).
 Ports and timing
 ----------------
 
-The block was closed to these port budgets in every corner of signoff-4. Each
+The block was closed to these port budgets in every corner of signoff-6. Each
 budget counts from the mean arrival of the clock at the block's registers,
 not from the clock pin, because the constraints refer every port delay to the
 register whose clock arrives nearest that mean. If you balance the chip's
@@ -410,16 +412,16 @@ clock, to 940 ps from the pin to the first flop, and a trigger's 4 ns are not
 timed against ``clk_scan``. What a trigger must meet is its high and low time
 in the OCC protocol below. A port that carries no timed data in a mode (the
 scan pins in func and capture, the FlexE, request and output pins in shift) is
-bounded in the same way. In signoff-4 the output ports closed at SS with
-+197.5 ps of setup and +121.5 ps of hold slack in func and capture, and with
-+596.1 ps and +182.3 ps in shift.
+bounded in the same way. In signoff-6 the output ports closed at SS with
++207.5 ps of setup and +120.5 ps of hold slack in func and capture, and with
++605.1 ps and +181.9 ps in shift.
 
 Every request word gets its output word 8 ``clk_odu`` cycles later. The
 framer must keep to the request contract of *Interface*, section Request
 channel. Over any W consecutive cycles it asks an enabled client for at most
 R x W + 4 blocks, where R is 0.0735 blocks per cycle for each of the client's
 slots in the calendar in use. The block sustains 3 blocks per cycle in all
-(3000 blocks per 1000 cycles in the workload run of signoff-4) and loses no
+(3000 blocks per 1000 cycles in the workload run of signoff-6) and loses no
 block within that contract.
 
 Bringing up a slice
@@ -521,7 +523,7 @@ they run on the raw functional clocks ahead of the pulse gates and
 chains hold 13,163 flops, and no chain mixes the domains. ``SDFH`` has only an
 inverted output, so every stage inverts, and a chain with an odd number of
 inversions delivers the complement of what was shifted in. The table is taken
-from the stitch list of route-5, and the polarity from a trace of the final
+from the stitch list of route-6, and the polarity from a trace of the final
 netlist by ``scripts/scan_chains.py``. The chain description among the views
 gives the polarity of every flop.
 
@@ -753,7 +755,7 @@ OCC protocol
 
 The figures hold for each OCC in functional cycles of its own clock
 (1280 ps for ``clk_flx``, 941.2 ps for ``clk_odu``). The OCC simulation gives
-each of them on the RTL (``make occ-sim``) and on the final netlist of route-5
+each of them on the RTL (``make occ-sim``) and on the final netlist of route-6
 (``make check-occ-netlist``), and fails when one differs from this table.
 
 .. list-table::
@@ -819,7 +821,7 @@ clock, and a trigger one ``clk_scan`` period after ``scan_en`` falls meets
 the settling time of its tree.
 
 The two OCC runs of seed 1 gave these lines (excerpts), first on the RTL and
-then on the final netlist of route-5, where the netlist's OCCs take the place
+then on the final netlist of route-6, where the netlist's OCCs take the place
 of the RTL ones under the same testbench. The netlist run took 8 seconds, and
 ``make occ-sim`` 18 seconds with its second simulator build and its three
 failing twins.

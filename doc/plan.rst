@@ -920,9 +920,9 @@ Power figures
 
 The sign-off command's power check and the idle-power check (``make
 check-idle-power``) give different totals for one layout and one workload
-window, because they count different things. Both figures below come from run
-signoff-4 on the route-5 layout, over the workload window from 4,129.8 to
-11,659.4 ns at the typical corner.
+window, because they count different things. Both figures below come from the
+release run signoff-6 on the route-6 layout, over the workload window from
+4,129.8 to 11,659.4 ns at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -937,39 +937,42 @@ signoff-4 on the route-5 layout, over the workload window from 4,129.8 to
      - total
    * - sign-off power check
      - 16.47
-     - 6.60
+     - 6.69
      - 7.54
-     - 30.62
+     - 30.71
      - 40.96
      - 32.00
-     - 103.6
+     - 103.7
    * - idle-power check, full load
      - 17.12
-     - 6.58
+     - 6.67
      - 7.66
-     - 31.36
+     - 31.45
      - 40.82, left out
      - not added
-     - 31.36
+     - 31.45
 
 The sign-off command adds the requirements' 4 mW for each macro to the power
-that the macro's own Liberty view gives, so the 71.6 mW that remain of its
+that the macro's own Liberty view gives, so the 71.7 mW that remain of its
 total beside those 32 mW hold the macros' Liberty power as well as the
-standard cells. Both checks count every standard cell, the clock trees, the
-OCCs and the root gates included, with activity on all but one of 429,059
-pins. Their standard-cell figures differ by 2.4%, because the command extracts
-its own parasitics and takes the activity from its own simulation, where the
-idle-power check reads the flow's parasitics and the activity of its own
-simulation of the final netlist.
+standard cells. The figure of about 72 mW outside the stated macro power is
+therefore not the standard cells' alone, and neither check leaves out the
+clock network. Both checks count every standard cell, the clock trees, the
+OCCs and the root gates included, with activity on nearly every pin (the
+command annotated all 429,896 of its pins, the check all but one of
+429,897). Their standard-cell figures differ by 2.4%, because the command
+extracts its own parasitics and takes the activity from its own simulation,
+where the idle-power check reads the flow's parasitics and the activity of its
+own simulation of the final netlist.
 
 The idle ratio is standard-cell power over the idle window against
 standard-cell power over the workload window, both counted as above:
 registers, logic and the clock network, with the six root gates and the OCC
-cells inside those groups. The check prints each part for both windows. The
+cells counted in those groups. The check prints each part for both windows. The
 macros are left out of both windows, because the target is on standard-cell
-power. In run signoff-4 the idle window drew 0.84 mW in registers, 0.40 mW in
-logic and 0.78 mW in the clock network, 2.016 mW in all, which is 6.4% of
-31.36 mW.
+power. In run signoff-6 the idle window drew 0.84 mW in registers, 0.41 mW in
+logic and 0.78 mW in the clock network, 2.024 mW in all, which is 6.4% of
+31.45 mW. The six root gates drew 0.002 mW of it and the OCC cells 0.020 mW.
 
 ECO stage
 ---------

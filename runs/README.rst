@@ -158,12 +158,21 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - n/a
      - 13,346 without macros, taps and fill
+   * - `signoff-6 <signoff-6.rst>`_
+     - commit 854f568 (release 1.0), layout route-6
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +35.8 at SS (sign-off)
+     - 0
+     - +10.2 at FF (sign-off)
+     - none
+     - no marker beyond a stock block's
+     - 13,346 without macros, taps and fill
 
 Design rules outside the default sample of the drc check are in run
 `drc-1 <drc-1.rst>`_ (two further draws of 59 windows, no marker beyond a
 stock block's rules).
 
-``runs/signoff.csv`` holds the main figures of run signoff-4, written by
+``runs/signoff.csv`` holds the main figures of run signoff-6, written by
 ``make signoff SIGNOFF_RECORD=1`` (``signoff run --record``). Later whole runs
 compare their figures with it, within 2%.
 

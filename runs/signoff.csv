@@ -7,16 +7,16 @@ imp_mapper,bench_out_blocks_per_kcycle,3000
 imp_mapper,bench_request_latency_cycles,8
 imp_mapper,bench_window_end_ns,11659.4
 imp_mapper,bench_window_start_ns,4129.8
-imp_mapper,cell_area_um2,13278.9
+imp_mapper,cell_area_um2,13346.4
 imp_mapper,core_area_um2,25399.7
 imp_mapper,die_area_um2,26834.1
 imp_mapper,excepted_endpoints,4848
-imp_mapper,exceptions,26
-imp_mapper,hold_slack_ns,0.011275
+imp_mapper,exceptions,27
+imp_mapper,hold_slack_ns,0.010162
 imp_mapper,max_delays_ns,0.94
 imp_mapper,period_ns,0.9412
-imp_mapper,power_mw,103.575
-imp_mapper,setup_slack_ns,0.032594
+imp_mapper,power_mw,103.664
+imp_mapper,setup_slack_ns,0.03576
 imp_mapper,synth_cells,83958
-imp_mapper,timed_endpoints,81853
-imp_mapper,wire_length_um,807936
+imp_mapper,timed_endpoints,95022
+imp_mapper,wire_length_um,808118
