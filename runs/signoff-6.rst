@@ -185,5 +185,5 @@ with its failing demonstration where it has one:
    signoff: failed steps: none
    11 passed, 0 failed
 
-The whole target took 167 minutes: about 13 for the layout and the views,
-123 for the command and 31 for the own checks, one after another.
+The whole target took 167 minutes: about 17 for the layout and the views,
+123 for the command and 27 for the own checks, one after another.
