@@ -296,6 +296,10 @@ client where the opcode concerns one.
    * - 9
      - read counters
      - returns the client's inserted-idle and deleted-idle counters
+   * - 13
+     - read and clear counters
+     - returns what opcode 9 returns and restarts both counters at zero (from
+       release 1.1)
    * - 10
      - read status
      - returns the group status and the sticky flags
@@ -389,8 +393,9 @@ Response words
 ~~~~~~~~~~~~~~
 
 A response uses ``out_block0[63:0]``. Bits 63:60 echo the opcode and bits
-59:56 give the status: 2 for opcodes 1, 2, 3, 8 and 9 with a client number of
-``NUM_CLIENTS`` or above, 1 for opcodes 5 to 7 and 13 to 15, and 0 otherwise.
+59:56 give the status: 2 for opcodes 1, 2, 3, 8, 9 and 13 with a client number
+of ``NUM_CLIENTS`` or above, 1 for opcodes 5 to 7, 14 and 15, and 0 otherwise.
+Release 1.0 answers opcode 13 with status 1, as it does 14 and 15.
 The other blocks and bits are zero.
 
 .. list-table::
@@ -403,7 +408,7 @@ The other blocks and bits are zero.
      - bit 0 effective enable, bits 2:1 state (0 lost, 1 recovering,
        2 running), bits 14:3 channel, bits 24:15 low mark, bits 34:25 high
        mark, bits 44:35 visible fill, bits 50:45 number of slots
-   * - 9, read counters
+   * - 9 and 13, read counters
      - bits 23:0 inserted idles, bits 47:24 deleted idles, both wrapping
    * - 10, read status
      - bits 1:0 PHY lock, bits 3:2 each PHY's C, bit 4 calendar in use, bit 5
@@ -416,11 +421,20 @@ The other blocks and bits are zero.
      - zero
 
 Bits 6 to 10 of the status are sticky and are cleared by opcode 11. A read
-(opcodes 8, 9 and 10) reflects exactly the request words that arrived before
-it and none that arrived after it: the fill, the state and the counters. The
-inserted-idle counter also counts the idles that fill a word when the ring
-runs dry outside a packet. A read never shows a settings write that arrived
-after it.
+(opcodes 8, 9, 10 and 13) reflects exactly the request words that arrived
+before it and none that arrived after it: the fill, the state and the
+counters. The inserted-idle counter also counts the idles that fill a word
+when the ring runs dry outside a packet. A read never shows a settings write
+that arrived after it.
+
+Opcode 13 lets software read a client's counters without tracking their
+wrap. It returns the two counts of the words before it, like opcode 9, and
+restarts both counters at zero, so that the next read of the client (opcode 9
+or 13) counts exactly the words after it. Every insertion and deletion is
+counted by exactly one read-and-clear, whatever the distance between the
+read and the client's data requests. A client number of ``NUM_CLIENTS`` or
+above gets status 2 and clears nothing. A reset of the ``clk_odu`` logic
+clears the counters as before.
 
 Client states
 -------------
@@ -518,3 +532,13 @@ Requests that meet
        is free.
    * - a counter read and the client's insertions and deletions
      - The read counts exactly the words before it.
+   * - a read-and-clear and the client's insertions and deletions
+     - The read counts exactly the words before it, and the restarted
+       counters count exactly the words after it. This holds for a data
+       request in the cycle before or after the read.
+   * - two read-and-clears of one client in consecutive cycles
+     - The first returns the counts of the words before it. The second
+       returns zero counts, since no data word lies between them.
+   * - a read-and-clear of one client and a read of another
+     - Each client's counters are read and cleared on their own. A read of
+       client c never clears client d.
