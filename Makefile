@@ -275,3 +275,6 @@ ci-flow: place equivalence early check-floorplan check-floorplan-fault
 
 # Power, threshold flavour and utilization checks
 include mk/power.mk
+
+# ECO levels on the release database
+include mk/eco.mk
