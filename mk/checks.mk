@@ -115,7 +115,8 @@ check-occ-netlist-fault:
 IDLE_GATES_RTL ?= rtl
 IDLE_GATES_BUILD ?= $(CHECKS_BUILD)/idle_gates
 IDLE_GATES_SOURCES = $(addprefix $(IDLE_GATES_RTL)/,$(notdir $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_FILES))))
-IDLE_GATES_FILES = tb/cells/ICGx2_ASAP7_75t_R.v tb/cells/AO22x2_ASAP7_75t_R.v $(MACRO_MODEL) model/imp_model.sv \
+IDLE_GATES_MODEL ?= model/imp_model.sv
+IDLE_GATES_FILES = tb/cells/ICGx2_ASAP7_75t_R.v tb/cells/AO22x2_ASAP7_75t_R.v $(MACRO_MODEL) $(IDLE_GATES_MODEL) \
 	$(IDLE_GATES_SOURCES) tests/idle_gates/idle_gates_tb.sv
 
 check-idle-gates:

@@ -4,12 +4,16 @@
 # synthesized for the gate-level changes and signed off as the ECO level's design.
 ECO_NAME := $(DESIGN)_eco1
 ECO_DIR := build/$(ECO_NAME)
+
+# A sub-make that builds the ECO level's stages with the release rules reads no ECO rule
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
-ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-ECO_PACKAGES := $(addprefix $(ECO_SOURCES)/,$(RTL_PACKAGES))
+RELEASE_RTL := $(sort $(wildcard rtl/*.sv))
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RELEASE_RTL))
+ECO_PACKAGES := $(ECO_SOURCES)/rtl/imp_pkg.sv
 ECO_COPIED := rtl tb model design.json
-ECO_SOURCE_FILES := $(RTL_FILES) design.json model/imp_model.sv $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
+ECO_SOURCE_FILES := $(RELEASE_RTL) design.json model/imp_model.sv $(wildcard tb/*.sv tb/*.svh tb/*.rst tb/models/*.v)
 
 .PHONY: eco-sources eco-synth
 
@@ -37,3 +41,69 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SOURCES)/design.json $(SDC_FUNC) constraints/common.tcl tools/synthesis.tcl flow/config.mk
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" RTL_PACKAGES="$(ECO_PACKAGES)"
+
+# Layout: the gate-level change on the release's routed database before fill
+ECO_START := $(BUILD_DIR)/14_eco.odb
+ECO_ROUTED := $(ECO_DIR)/13_counters.odb
+
+.PHONY: eco-route
+
+$(ECO_ROUTED): $(ECO_START) flow/eco_counters.tcl $(ROUTE_INPUTS)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "ECO stage 13_counters"
+	cp $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	BUILD_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START) $(ROUTER) flow/eco_counters.tcl > $(ECO_DIR)/logs/13_counters.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/logs/13_counters.log; exit 1)
+	@grep -E "^(ECO|Violations|Design area|Scene)" $(ECO_DIR)/logs/13_counters.log || true
+
+# The release's repair, fill, final and view stages follow unchanged. The repair stage reads
+# the routed database under the release's stage name, which the sub-make takes as built.
+eco-route: $(ECO_ROUTED)
+	ln -sfn 13_counters.odb $(ECO_DIR)/13_detail_route.odb
+	ln -sfn 13_counters.spef $(ECO_DIR)/13_detail_route.spef
+	$(MAKE) --no-print-directory route views BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/13_detail_route.odb
+
+# The project's own checks on the ECO level
+ECO_FINAL := $(ECO_DIR)/final/$(DESIGN)
+eco_checks = $(MAKE) --no-print-directory CHECKS_BUILD=$(ECO_DIR)/checks
+eco_layout = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_FINAL).def
+
+.PHONY: eco-check-floorplan eco-check-utilization eco-check-vt eco-check-clock-tree eco-check-scan eco-check-views \
+  eco-check-xprop eco-check-idle-gates eco-check-occ eco-check-idle-power
+
+# Floorplan and scan targets on the database before fill
+eco-check-floorplan:
+	$(call check_floorplan,$(ECO_DIR)/14_eco.def)
+
+eco-check-utilization:
+	$(MAKE) --no-print-directory check-utilization check-utilization-fault PLACED=$(ECO_DIR)/14_eco FINAL=$(ECO_FINAL) \
+	  UTILIZATION_DIR=$(ECO_DIR)/utilization
+
+eco-check-vt:
+	$(MAKE) --no-print-directory check-vt POWER_LAYOUT=final VT_DEF=$(ECO_FINAL).def
+
+eco-check-clock-tree:
+	$(eco_layout) check-clock-tree check-clock-tree-fault
+
+eco-check-scan:
+	$(eco_checks) check-scan check-scan-fault SCAN_NETLIST=$(ECO_FINAL).v
+
+eco-check-views:
+	$(eco_layout) check-view-arcs-fault check-view-sdc-fault check-chain-description-fault
+
+# Four states on the patched RTL and on the final netlist
+eco-check-xprop:
+	$(eco_checks) check-xprop XPROP_RTL=$(ECO_SOURCES)/rtl
+	$(eco_checks) check-xprop XPROP_NETLIST=$(ECO_FINAL).v XPROP_BUILD=$(ECO_DIR)/checks/xprop_netlist
+
+eco-check-idle-gates:
+	$(eco_checks) check-idle-gates IDLE_GATES_RTL=$(ECO_SOURCES)/rtl IDLE_GATES_MODEL=$(ECO_SOURCES)/model/imp_model.sv
+
+eco-check-occ:
+	$(eco_checks) check-occ-netlist check-occ-netlist-fault OCC_NETLIST=$(ECO_FINAL).v
+
+eco-check-idle-power:
+	$(MAKE) --no-print-directory check-idle-power POWER_LAYOUT=final FINAL=$(ECO_FINAL) POWER_DIR=$(ECO_DIR)/power \
+	  POWER_DESIGN=$(ECO_SOURCES)/design.json
+
+endif

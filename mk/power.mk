@@ -33,7 +33,8 @@ POWER_SIM_SCOPE := $(POWER_BENCH_TOP).dut.netlist
 POWER_MACRO_MODELS ?= tb/models/$(MACRO_NAME).v
 
 # The scan outputs carry the chains in the netlist, so the testbench sees them held low.
-power_check = POWER_DIR=$(1) POWER_NETLIST=$(2) POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" \
+POWER_DESIGN ?= design.json
+power_check = POWER_DIR=$(1) POWER_NETLIST=$(2) POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" POWER_DESIGN=$(POWER_DESIGN) \
 	POWER_TOP=$(DESIGN) POWER_DETACHED_OUTPUTS="scan_out" \
 	POWER_SIM="$(call SIM_RUN,$(POWER_BENCH_TOP),-f $(1)/gates.f $(SIM_GATE_START),)" \
 	POWER_SIM_ACTIVITY="$(call SIM_ACTIVITY_RUN,$(POWER_BENCH_TOP),activity_window,-f $(1)/gates.f $(SIM_GATE_START) tests/power/activity_window.sv,\$$ACTIVITY_FILE,$(POWER_SIM_SCOPE),\$$ACTIVITY_FROM)" \

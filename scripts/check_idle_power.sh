@@ -24,12 +24,12 @@ mkdir -p "$POWER_DIR"
 python3 scripts/gate_wrapper.py "$POWER_NETLIST" "$POWER_TOP" "$POWER_DETACHED_OUTPUTS" \
   "$POWER_DIR/netlist.v" "$POWER_DIR/wrapper.v" || fail "cannot wrap $POWER_NETLIST"
 models=$(scripts/gate_models.sh "$POWER_DIR/models" $VT_FLAVOURS) || fail "no cell models"
-python3 - "$POWER_DIR" "$models" "$POWER_MACRO_MODELS" > "$POWER_DIR/gates.f" <<'PYTHON' || fail "no file list"
+python3 - "$POWER_DIR" "$models" "$POWER_MACRO_MODELS" "${POWER_DESIGN:-design.json}" > "$POWER_DIR/gates.f" <<'PYTHON' || fail "no file list"
 import json
 import sys
 
-folder, models, macro_models = sys.argv[1:]
-bench = json.load(open("design.json"))["bench"]
+folder, models, macro_models, design = sys.argv[1:]
+bench = json.load(open(design))["bench"]
 for include in bench["inc"]:
     print(f"+incdir+{include}")
 print("-nospecify")
