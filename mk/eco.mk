@@ -106,4 +106,24 @@ eco-check-idle-power:
 	$(MAKE) --no-print-directory check-idle-power POWER_LAYOUT=final FINAL=$(ECO_FINAL) POWER_DIR=$(ECO_DIR)/power \
 	  POWER_DESIGN=$(ECO_SOURCES)/design.json
 
+# CI: the patched copy's testbench, and its constraints on its synthesized netlist
+.PHONY: eco-ci
+
+eco-ci: $(ECO_SYNTH_NETLIST)
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench -j 4 --out build/signoff/$(ECO_NAME)-bench
+	signoff run signoff/$(ECO_NAME).toml -j 4 --early $(ECO_SYNTH_NETLIST)
+
+# Picture of the ECO's cells among the macros, with every other cell and all wiring left out
+ECO_PICTURE := doc/images/$(ECO_NAME)_cells.png
+ECO_PICTURE_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
+
+.PHONY: picture-eco
+
+picture-eco: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_DIR)/14_eco.def scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 IMAGE_ONLY='eco1_*' \
+	  IMAGE_HIDDEN_LAYERS="$(ECO_PICTURE_LAYERS)" openroad -no_splash -exit scripts/layout_image.tcl > $(ECO_DIR)/logs/picture.log 2>&1
+
 endif
