@@ -37,6 +37,12 @@ function_start=$SECONDS
 make function-checks > build/ci/function.log 2>&1 &
 function_job=$!
 
+# Run the ECO level's testbench and early checks beside them
+echo "ci: step eco1 in the background: make eco-ci"
+eco_start=$SECONDS
+make eco-ci THREADS=4 > build/ci/eco1.log 2>&1 &
+eco_job=$!
+
 step occ make occ-sim
 step flow make ci-flow
 step scan make check-scan check-scan-fault
@@ -50,6 +56,13 @@ function_status=$?
 echo "ci: output of make function-checks"
 cat build/ci/function.log
 count function "$function_status" "$function_start"
+
+# Collect the ECO level's checks
+wait "$eco_job"
+eco_status=$?
+echo "ci: output of make eco-ci"
+cat build/ci/eco1.log
+count eco1 "$eco_status" "$eco_start"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
