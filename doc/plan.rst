@@ -1000,6 +1000,91 @@ the settings of the ECO stage. Fill, the final layout and the views then take
 the patched database in place of ``14_eco``, under a sign-off configuration
 of its own with the same limits.
 
+ECO 1: read and clear counters
+------------------------------
+
+Release 1.1 adds opcode 13, which returns a client's two counters as opcode 9
+does and restarts them (see the interface, Configuration words). It is made
+as an ECO on the release database ``14_eco``. The RTL change is the patch
+``eco/eco1_rtl.patch`` to ``config_regs``, which ``make eco-sources``
+applies to a copy of the sources in ``build/imp_mapper_eco1/src``, together
+with the patches to the reference model and the testbench. In the RTL the
+status decode of cycle 2 takes opcode 13 as a known per-client opcode, the
+response of cycle 7 gives it the fields of opcode 9, and in that same cycle
+the served client's counters load zero instead of their sum. A read-and-clear
+therefore returns the word before it, which is added in that cycle, and the
+next word's counts start the new totals. No flop is added, so the scan chains
+and the clock trees stay as they are.
+
+Change in gates
+~~~~~~~~~~~~~~~
+
+``flow/eco_counters.tcl`` finds the registers of the change by their RTL
+names and adds the cells below. No start cell changes, and every new function
+is exact at the register boundary, so that the sign-off equivalence can prove
+the layout against the synthesized patched copy register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - group
+     - cells
+     - function
+   * - counter clear
+     - 576
+     - an AND gate in front of the data input of every counter bit, whose
+       second input is low when the bit's counter is cleared
+   * - clear enables
+     - 24
+     - one OR gate for each client's inserted-idle and deleted-idle counter,
+       low when the response stage holds a valid opcode 13 for that client
+   * - opcode 13 in cycle 7
+     - 4
+     - the decode of the last stage's opcode and valid bit, and the clear
+       enable of all clients
+   * - opcode 13 in cycle 2
+     - 7
+     - the decode of the word's opcode and client range, and the two status
+       bits that it changes (unknown opcode cleared, range set)
+   * - response fields
+     - 3
+     - see below
+   * - opcode echo
+     - 1
+     - see below
+   * - all
+     - 615
+     -
+
+The response logic decodes the last opcode over many shared gates, so the
+ECO does not look for its opcode 9 term. Every functional load of bit 2 of
+the last opcode is moved to a net that reads 0 when bits 3, 1 and 0 are 1, 0
+and 1. This turns opcode 13 into 9 and no other opcode that the response or
+the sticky-flag clear decodes, so the fields of opcode 13 become those of
+opcode 9 by construction. The echoed opcode in ``out_block0`` bit 62 is then
+set back by one AO21 gate, whose condition is the next state of
+``out_response`` (a valid response word out of reset) and opcode 13 in the
+last stage. The scan chain keeps the register's own output.
+
+Each new cell is put on the site of its anchor, the register that it feeds
+or whose output it decodes, and legalized with every start cell locked, so
+that only new cells move into free sites. The global router follows every
+edit between ``global_route -start_incremental`` and ``-end_incremental``,
+the wires of every net whose pins changed are removed, and the detailed
+router routes only those and the new nets.
+
+Estimate and targets
+~~~~~~~~~~~~~~~~~~~~
+
+The change needs exactly 615 cells and 615 new nets. It changes the pins of
+604 routed nets: the 576 counter data inputs, 2 status inputs and the echo
+bit, and the outputs of 4 word opcode, 3 word client, 4 last opcode, 1 valid
+and 12 client select registers and the next state of ``out_response``, which
+gain loads. The router may move a few neighbouring wires too. The ECO level's
+goals are therefore 640 added cells, which leaves room for 25 repair buffers,
+no removed or moved cell, and 1,300 rerouted nets.
+
 Protocol rules from the models
 ------------------------------
 
