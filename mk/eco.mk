@@ -72,8 +72,18 @@ eco_layout = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_FINAL).d
   eco-check-xprop eco-check-idle-gates eco-check-occ eco-check-idle-power
 
 # Floorplan and scan targets on the database before fill
+# On a routed database the check also counts signal segments above the top layer, and it must
+# fail on one planted on M8.
 eco-check-floorplan:
 	$(call check_floorplan,$(ECO_DIR)/14_eco.def)
+	@mkdir -p $(ECO_DIR)/fault
+	cp $(ECO_DIR)/14_eco.def $(ECO_DIR)/fault/raised.def
+	tests/cases/faults/raised_wire.sh $(ECO_DIR)/fault/raised.def
+	@if $(call check_floorplan,$(ECO_DIR)/fault/raised.def) > $(ECO_DIR)/fault/floorplan.log 2>&1; then \
+	  echo "The check passed a signal segment on M8"; exit 1; \
+	fi
+	@grep "^FAIL layers/wires" $(ECO_DIR)/fault/floorplan.log
+	@echo "The check failed on the segment above M7, as it must"
 
 eco-check-utilization:
 	$(MAKE) --no-print-directory check-utilization check-utilization-fault PLACED=$(ECO_DIR)/14_eco FINAL=$(ECO_FINAL) \

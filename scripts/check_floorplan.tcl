@@ -194,21 +194,20 @@ set tech [$db getTech]
 set top_level [[$tech findLayer $signal_layer_top] getRoutingLevel]
 verdict layers/signal [expr {$signal_layer_top eq "M7" && [[$tech findLayer $signal_layer_bottom] getRoutingLevel] >= 1}] \
   "signals on $signal_layer_bottom to $signal_layer_top, clocks from $clock_layer_bottom"
+
+# Count routed signal segments above the top layer in the DEF's NETS section
+# The database gives a wire's shapes only through a decoder, so the DEF text is read instead.
+set text [read [open $::env(PLACED_DEF)]]
+set nets_start [string first "\nNETS " $text]
+set nets [string range $text $nets_start [string first "\nEND NETS" $text $nets_start]]
 set high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high
-      }
-    }
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    incr high [regexp -all "(ROUTED|NEW) [$layer getName] " $nets]
   }
 }
-verdict layers/wires [expr {$high == 0}] "$high signal wire shapes above $signal_layer_top"
+unset text nets
+verdict layers/wires [expr {$high == 0}] "$high routed signal segments above $signal_layer_top"
 
 # Scan: flops, chains, enables
 puts "Checking scan"
