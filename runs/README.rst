@@ -167,10 +167,22 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - no marker beyond a stock block's
      - 13,346 without macros, taps and fill
+   * - `eco-1 <eco-1.rst>`_
+     - commit dfae02f, ECO 1 on the route-6 database
+     - GDS and views of the ECO level
+     - +35.8 at SS (sign-off, slack check only)
+     - 0
+     - +10.2 at FF (sign-off, slack check only)
+     - none
+     - 0 router violations
+     - 13,400 without macros, taps and fill
 
-Design rules outside the default sample of the drc check are in run
-`drc-1 <drc-1.rst>`_ (two further draws of 59 windows, no marker beyond a
-stock block's rules).
+Design rules outside the default sample of the drc check are in runs
+`drc-1 <drc-1.rst>`_ (seeds 2 and 3) and `drc-2 <drc-2.rst>`_ (seeds 4 to
+15), each draw of 59 windows on the release layout with no marker beyond a
+stock block's rules. The fifteen draws reached 267 of the 294 windows. Run
+`equiv-1 <equiv-1.rst>`_ names the ten compare points that the RTL
+equivalence of run signoff-6 left to random cycles, with the reason for each.
 
 ``runs/signoff.csv`` holds the main figures of run signoff-6, written by
 ``make signoff SIGNOFF_RECORD=1`` (``signoff run --record``). Later whole runs
