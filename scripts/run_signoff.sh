@@ -3,13 +3,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${SIGNOFF_FULL_JOBS:-6}"
+jobs="${SIGNOFF_FULL_JOBS:-8}"
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
 fi
 logs=build/signoff/logs
 mkdir -p "$logs"
+rm -f "$logs"/*.status
 passed=0
 failed=0
 failures=()
@@ -30,24 +31,24 @@ step() {
   fi
 }
 
-# Wait for a command started in the background and count it
-wait_step() {
+# Count a command that ran in the background by its exit status
+command_step() {
   local name="$1"
-  local pid="$2"
-  local log="$3"
-  echo "signoff: step $name: waiting for the sign-off command, log $log"
-  if wait "$pid"; then
+  local log="$logs/$2.log"
+  local status
+  status=$(cat "$logs/$2.status" 2>/dev/null || echo none)
+  if [ "$status" = 0 ]; then
     passed=$((passed + 1))
     echo "signoff: step $name passed"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "signoff: step $name FAILED"
+    echo "signoff: step $name FAILED with status $status"
   fi
   grep -E "^(FAIL|ERROR)|^SIGNOFF" "$log" | tail -20
 }
 
-# Sample the memory in use once a minute, since the two commands run side by side
+# Sample the memory in use once a minute
 (
   while true; do
     echo "$(date -u +%H:%M:%S) $(free -m | awk '/^Mem:/ {print $3}')"
@@ -64,23 +65,30 @@ if ! make route views; then
   exit 1
 fi
 
-# Run the sign-off command on the release layout while the ECO level builds
-# Each run writes its figures to runs/signoff.csv when SIGNOFF_RECORD is set.
-echo "signoff: release level command started at $(date -u +%H:%M:%S)"
-signoff run signoff/imp_mapper.toml -j "$jobs" "${record[@]}" > "$logs/imp_mapper.log" 2>&1 &
-release_command=$!
-
-# Build the ECO level on the release database, then run its command beside the first
-eco_command=
-if make eco-synth eco-route; then
-  echo "signoff: ECO level command started at $(date -u +%H:%M:%S)"
-  signoff run signoff/imp_mapper_eco1.toml -j "$jobs" "${record[@]}" > "$logs/imp_mapper_eco1.log" 2>&1 &
-  eco_command=$!
-else
+# Build the ECO level on the release database
+eco_built=1
+if ! make eco-synth eco-route; then
+  eco_built=
   failed=$((failed + 1))
   failures+=("eco1-layout")
   echo "signoff: the ECO layout did not build"
 fi
+
+# Run the sign-off command on each level, one after the other, beside the own checks
+# Side by side, the two commands and the own checks took the 48 GB of this machine, and the
+# kernel stopped the second command, so they share the time instead.
+# Each run writes its figures to runs/signoff.csv when SIGNOFF_RECORD is set.
+(
+  echo "signoff: release level command started at $(date -u +%H:%M:%S)"
+  signoff run signoff/imp_mapper.toml -j "$jobs" "${record[@]}" > "$logs/imp_mapper.log" 2>&1
+  echo $? > "$logs/imp_mapper.status"
+  if [ -n "$eco_built" ]; then
+    echo "signoff: ECO level command started at $(date -u +%H:%M:%S)"
+    signoff run signoff/imp_mapper_eco1.toml -j "$jobs" "${record[@]}" > "$logs/imp_mapper_eco1.log" 2>&1
+    echo $? > "$logs/imp_mapper_eco1.status"
+  fi
+) &
+commands=$!
 
 # Run the project's own checks on the release layout
 step floorplan make check-floorplan
@@ -95,16 +103,18 @@ step occ make occ-sim check-occ-netlist check-occ-netlist-fault OCC_NETLIST=buil
 step idle-power make check-idle-power POWER_LAYOUT=final
 
 # Run them on the ECO layout
-if [ -n "$eco_command" ]; then
+if [ -n "$eco_built" ]; then
   for check in floorplan utilization vt clock-tree scan views xprop idle-gates occ idle-power; do
     step "eco1-$check" make "eco-check-$check"
   done
 fi
 
 # Collect the two commands
-wait_step command "$release_command" "$logs/imp_mapper.log"
-if [ -n "$eco_command" ]; then
-  wait_step eco1-command "$eco_command" "$logs/imp_mapper_eco1.log"
+echo "signoff: waiting for the sign-off commands"
+wait "$commands"
+command_step command imp_mapper
+if [ -n "$eco_built" ]; then
+  command_step eco1-command imp_mapper_eco1
 fi
 awk '$2 > peak {peak = $2; time = $1} END {printf "signoff: peak memory in use %.1f GB at %s\n", peak / 1024, time}' "$logs/memory.txt"
 
