@@ -108,3 +108,20 @@ reason = "the idle adaptor decides ring, idle or filler for every lane up to the
 module = "fill_tracker"
 text = ["if (lead_pair == 4'(PAIRS - 1)) begin"]
 reason = "the commit pointer restarts when the second PHY writes its first pair after lock, pair 0 of a round, and the leading PHY is at most 8 blocks ahead, so it stands at pair 4 or earlier and never at the last pair"
+
+# ECO 1 size, from the estimate in the plan (ECO 1: read and clear counters)
+[[goal]]
+figure = "cells_added"
+max = 640
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1300
