@@ -51,7 +51,7 @@ command_step() {
 # Sample the memory in use once a minute
 (
   while true; do
-    echo "$(date -u +%H:%M:%S) $(free -m | awk '/^Mem:/ {print $3}')"
+    echo "$(date -u +%H:%M:%S) $(free -m | awk '/^Mem:/ {mem = $3} /^Swap:/ {swap = $3} END {print mem, swap}')"
     sleep 60
   done
 ) > "$logs/memory.txt" &
@@ -74,20 +74,34 @@ if ! make eco-synth eco-route; then
   echo "signoff: the ECO layout did not build"
 fi
 
-# Run the sign-off command on each level, one after the other, beside the own checks
-# Side by side, the two commands and the own checks took the 48 GB of this machine, and the
-# kernel stopped the second command, so they share the time instead.
+# Run the sign-off command on each level beside the own checks, by default one after the
+# other: side by side with the own checks and other jobs, the two commands once took the
+# 48 GB of this machine and the kernel stopped the second. SIGNOFF_SIDE_BY_SIDE=1 starts
+# both at once, for a machine with swap or more memory; the memory log shows what it took.
 # Each run writes its figures to runs/signoff.csv when SIGNOFF_RECORD is set.
-(
-  echo "signoff: release level command started at $(date -u +%H:%M:%S)"
-  signoff run signoff/imp_mapper.toml -j "$jobs" "${record[@]}" > "$logs/imp_mapper.log" 2>&1
-  echo $? > "$logs/imp_mapper.status"
-  if [ -n "$eco_built" ]; then
-    echo "signoff: ECO level command started at $(date -u +%H:%M:%S)"
-    signoff run signoff/imp_mapper_eco1.toml -j "$jobs" "${record[@]}" > "$logs/imp_mapper_eco1.log" 2>&1
-    echo $? > "$logs/imp_mapper_eco1.status"
-  fi
-) &
+run_command() {
+  local level="$1"
+  echo "signoff: $level command started at $(date -u +%H:%M:%S)"
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" > "$logs/$level.log" 2>&1
+  echo $? > "$logs/$level.status"
+  echo "signoff: $level command ended at $(date -u +%H:%M:%S)"
+}
+if [ -n "${SIGNOFF_SIDE_BY_SIDE:-}" ] && [ -n "$eco_built" ]; then
+  (
+    run_command imp_mapper &
+    # The two --record runs append to one table; the second starts a minute later
+    sleep 60
+    run_command imp_mapper_eco1 &
+    wait
+  ) &
+else
+  (
+    run_command imp_mapper
+    if [ -n "$eco_built" ]; then
+      run_command imp_mapper_eco1
+    fi
+  ) &
+fi
 commands=$!
 
 # Run the project's own checks on the release layout
@@ -116,7 +130,7 @@ command_step command imp_mapper
 if [ -n "$eco_built" ]; then
   command_step eco1-command imp_mapper_eco1
 fi
-awk '$2 > peak {peak = $2; time = $1} END {printf "signoff: peak memory in use %.1f GB at %s\n", peak / 1024, time}' "$logs/memory.txt"
+awk '$2 + $3 > peak {peak = $2 + $3; swap = $3; time = $1} END {printf "signoff: peak memory in use %.1f GB, %.1f GB of it swapped, at %s\n", peak / 1024, swap / 1024, time}' "$logs/memory.txt"
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
