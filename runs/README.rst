@@ -176,6 +176,16 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - 0 router violations
      - 13,400 without macros, taps and fill
+   * - `signoff-7 <signoff-7.rst>`_
+     - commit f953cad, both levels from a clean checkout
+     - whole sign-off of both levels, cut off when the machine was shut down
+       in the timing audits; no verdict
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - no marker beyond a stock block's at either level
+     - as route-6 and eco-1, byte for byte
 
 Design rules outside the default sample of the drc check are in runs
 `drc-1 <drc-1.rst>`_ (seeds 2 and 3) and `drc-2 <drc-2.rst>`_ (seeds 4 to
