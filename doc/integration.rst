@@ -14,6 +14,16 @@ figures from run signoff-6, the release run on that layout. The ports, formats a
 are specified in *Interface*, and the architecture in *Montrose-IMP mapper
 specification*. Sections of both are cited here by title.
 
+Release 1.1 adds opcode 13, read and clear counters (see *Interface*,
+Configuration words), as ECO 1 on the release 1.0 layout. ``make eco-route``
+builds it in ``build/imp_mapper_eco1`` and writes the same views under the
+same names into ``build/imp_mapper_eco1/views``. Its ports, pin shapes and
+order, outline and clock trees and the place of every release 1.0 cell are
+unchanged (the frozen check of the ECO level), so the floorplan, pins, power
+connection and clock budgets on this page hold for both releases. Take the
+views of release 1.1 for a chip whose software uses opcode 13. The figures on
+this page are those of release 1.0 unless a figure of release 1.1 is given.
+
 Views
 -----
 

@@ -1085,6 +1085,21 @@ gain loads. The router may move a few neighbouring wires too. The ECO level's
 goals are therefore 640 added cells, which leaves room for 25 repair buffers,
 no removed or moved cell, and 1,300 rerouted nets.
 
+Figures
+~~~~~~~
+
+Run eco-1 added 615 cells, removed, resized and moved none, and rerouted
+1,224 nets, the 1,219 that the script changed or made and 5 that the router
+moved beside them, with no router violation. The release's ECO stage found
+nothing to repair. The worst slack of every mode and corner stays within
+0.2 ps of the release's in setup and is equal or better in hold (+35.8 ps of
+setup at SS and +10.2 ps of hold at FF, run signoff-8). The cells add
+54.0 um2, and the core's utilization rises from 61.9% to 62.1%. Idle power
+is 2.03 of 31.46 mW of standard-cell power (6.4%), against 2.02 of 31.45 mW
+before. In run signoff-8 the frozen check of the ECO level found the same
+615 added cells, 0 removed, resized or moved and 1,224 rerouted nets, within
+the goals above.
+
 Protocol rules from the models
 ------------------------------
 
