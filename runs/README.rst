@@ -186,6 +186,15 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - no marker beyond a stock block's at either level
      - as route-6 and eco-1, byte for byte
+   * - `signoff-8 <signoff-8.rst>`_
+     - commit c99a814 (release 1.1), both levels from a clean checkout
+     - whole sign-off of both levels, SIGNOFF PASS at each
+     - +35.8 at SS at both levels (sign-off)
+     - 0
+     - +10.2 at FF at both levels (sign-off)
+     - none
+     - no marker beyond a stock block's at either level
+     - 13,346 and 13,400 without macros, taps and fill
 
 Design rules outside the default sample of the drc check are in runs
 `drc-1 <drc-1.rst>`_ (seeds 2 and 3) and `drc-2 <drc-2.rst>`_ (seeds 4 to
@@ -194,8 +203,10 @@ stock block's rules. The fifteen draws reached 267 of the 294 windows. Run
 `equiv-1 <equiv-1.rst>`_ names the ten compare points that the RTL
 equivalence of run signoff-6 left to random cycles, with the reason for each.
 
-``runs/signoff.csv`` holds the main figures of run signoff-6, written by
-``make signoff SIGNOFF_RECORD=1`` (``signoff run --record``). Later whole runs
+``runs/signoff.csv`` holds the main figures of run signoff-6 for the release
+level and of run signoff-8 for the ECO level, written by ``make signoff
+SIGNOFF_RECORD=1`` (``signoff run --record``); signoff-8 wrote the release
+level's rows again unchanged. Later whole runs
 compare their figures with it, within 2%.
 
 Power runs
