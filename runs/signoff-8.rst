@@ -32,7 +32,19 @@ figures equal those of runs route-6 and signoff-6, and the ECO stage's log
 and figures equal those of run eco-1 (615 cells added, 639 nets touched, 604
 wires removed, 615 new nets, 0 router violations, nothing for the ECO stage
 to repair). The file checksums of run route-6 were not kept, so byte for
-byte was not compared in this run.
+byte was not compared in this run. For later runs, the first 16 hex digits
+of each file's SHA-256 in this run (the commands' ``report.json`` give the
+whole sums of the DEFs and GDS files they read):
+
+.. code-block:: text
+
+   6aa7f0280d815ef0  build/imp_mapper/final/imp_mapper.def
+   0b12dfe598cfd7fe  build/imp_mapper/final/imp_mapper.v
+   c49712cbeb5dd798  build/imp_mapper/final/imp_mapper.spef
+   f3feaa1fa0c3e293  build/imp_mapper/14_eco.def
+   97397a269dac6459  build/imp_mapper_eco1/final/imp_mapper.def
+   a7fe5464f566dde8  build/imp_mapper_eco1/final/imp_mapper.v
+   89b50ceea4b845d3  build/imp_mapper_eco1/final/imp_mapper.spef
 
 Memory
 ------
