@@ -83,6 +83,7 @@ def place(path):
 
 # Count the windows of each draw
 draws = 0
+rules_by_draw = {}
 for folder in args.folders:
     clips = sorted(glob.glob(os.path.join(folder, "window*.gds")), key=lambda p: int(os.path.basename(p)[6:-4]))
     if len(clips) != args.windows:
@@ -99,6 +100,20 @@ for folder in args.folders:
     for column, row in cells:
         counts[row][column] += 1
     draws += 1
+
+    # Count the draw's markers by rule
+    markers = {}
+    report = os.path.join(folder, "violations.txt")
+    if not os.path.exists(report):
+        fail(f"{folder}: no violations.txt")
+        continue
+    for line in open(report):
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f"{report}: unparsed line {line.strip()}")
+            continue
+        markers[fields[0]] = markers.get(fields[0], 0) + 1
+    rules_by_draw[folder] = markers
 
 # Add the counts of an earlier map
 prior_draws = 0
@@ -132,6 +147,17 @@ print(f"windows drawn {drawn} of {cells}, never {cells - drawn}")
 print(f"uniform draws would reach {cells * (1 - (1 - args.windows / cells) ** total):.0f}")
 never = [(column, row) for row in range(args.rows) for column in range(args.columns) if not counts[row][column]]
 print("never drawn (column, row): " + " ".join(f"({c},{r})" for c, r in never))
+# Print the markers by rule over the draws read here
+print()
+rules = sorted({rule for markers in rules_by_draw.values() for rule in markers})
+rules.sort(key=lambda rule: -sum(markers.get(rule, 0) for markers in rules_by_draw.values()))
+print(f"{'rule':18s} {'draws':>5s} {'least':>7s} {'most':>7s}")
+for rule in rules:
+    values = [markers.get(rule, 0) for markers in rules_by_draw.values()]
+    print(f"{rule:18s} {sum(1 for v in values if v):5d} {min(values):7d} {max(values):7d}")
+totals = [sum(markers.values()) for markers in rules_by_draw.values()]
+if totals:
+    print(f"{'total':18s} {len(totals):5d} {min(totals):7d} {max(totals):7d}")
 if errors:
     print(f"drc-windows: {len(errors)} errors")
     sys.exit(1)
