@@ -197,9 +197,10 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - 13,346 and 13,400 without macros, taps and fill
 
 Design rules outside the default sample of the drc check are in runs
-`drc-1 <drc-1.rst>`_ (seeds 2 and 3) and `drc-2 <drc-2.rst>`_ (seeds 4 to
-15), each draw of 59 windows on the release layout with no marker beyond a
-stock block's rules. The fifteen draws reached 267 of the 294 windows. Run
+`drc-1 <drc-1.rst>`_ (seeds 2 and 3), `drc-2 <drc-2.rst>`_ (seeds 4 to
+15) and `drc-3 <drc-3.rst>`_ (seeds 16 to 45), each draw of 59 windows on
+the release layout with no marker beyond a stock block's rules. The 45
+draws reached 289 of the 294 windows. Run
 `equiv-1 <equiv-1.rst>`_ names the ten compare points that the RTL
 equivalence of run signoff-6 left to random cycles, with the reason for each.
 
