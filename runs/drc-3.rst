@@ -102,5 +102,23 @@ in the draw's own note of markers in stock rules.
    GATE.ACTIVE.S.4       25       0       3
    total                 30   29984   35127
 
-The rules are the fifteen of run drc-2, and no other. The ECO level's layout
-was drawn only with the default sample, in runs signoff-7 and signoff-8.
+The rules are the fifteen of run drc-2, and no other.
+
+ECO level
+---------
+
+The ECO level's final layout of run signoff-8 was drawn with seeds 2 to 5,
+16, 18, 19 and 31, besides the default sample of its whole run, with its own
+configuration (``signoff run signoff/imp_mapper_eco1.toml --only drc --seed
+N -j 3 --out build/signoff/eco1-drc-seedN``). Every draw read the ECO level's
+final DEF and GDS (SHA-256 beginning 97397a269dac and 9a549461aa70), passed,
+and gave ``drc_violations`` 0, with its markers in the same fifteen stock
+rules (31,411 to 33,473 a draw).
+
+The 615 cells of ECO 1 lie in 19 windows, in columns 11 to 13 and rows 0 to
+9. After the default sample and seeds 2 to 5, seven of them had not been
+drawn. Seeds 18, 19 and 31 were chosen because their draws on the release
+layout held those seven, and on the ECO layout they drew the same windows as
+on the release layout. Seed 16, drawn to compare, differed in one window of
+59. The nine draws of the ECO level reached 243 of the 294 windows, all 19
+windows with ECO cells among them.
