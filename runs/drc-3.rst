@@ -115,9 +115,9 @@ final DEF and GDS (SHA-256 beginning 97397a269dac and 9a549461aa70), passed,
 and gave ``drc_violations`` 0, with its markers in the same fifteen stock
 rules (31,411 to 33,473 a draw).
 
-The 615 cells of ECO 1 lie in 19 windows, in columns 11 to 13 and rows 0 to
-9. After the default sample and seeds 2 to 5, seven of them had not been
-drawn. Seeds 18, 19 and 31 were chosen because their draws on the release
+The 615 cells of ECO 1 lie in 19 windows (by their origins in the final
+DEF), in columns 11 to 13 and rows 0 to 9. After the default sample and
+seeds 2 to 5, seven of them had not been drawn. Seeds 18, 19 and 31 were chosen because their draws on the release
 layout held those seven, and on the ECO layout they drew the same windows as
 on the release layout. Seed 16, drawn to compare, differed in one window of
 59. The nine draws of the ECO level reached 243 of the 294 windows, all 19
