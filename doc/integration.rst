@@ -377,10 +377,11 @@ Resets
 ------
 
 ``rst_flx_n`` and ``rst_odu_n`` are active low and asynchronous to every
-clock. Each is synchronized into its own clock inside the block. The logic
-enters reset at the third rising edge after the pin falls and leaves it at the
-third rising edge after the pin rises, so a pulse must last at least 4 cycles
-of its clock. Each reset alone leaves the other domain running
+clock. Each is synchronized into its own clock inside the block. The
+synchronized reset changes at the third rising edge after the pin changes and
+the logic acts on it from the fourth, both ways, so an output word due on or
+before the third edge after the pin falls is still sent. A pulse must last at
+least 4 cycles of its clock. Each reset alone leaves the other domain running
 (*Interface*, section Resets):
 
 .. list-table::
@@ -483,10 +484,10 @@ bounded in the same way. In signoff-6 the output ports closed at SS with
 Every request word gets its output word 8 ``clk_odu`` cycles later. The
 framer must keep to the request contract of *Interface*, section Request
 channel. Over any W consecutive cycles it asks an enabled client for at most
-R x W + 4 blocks, where R is 0.0735 blocks per cycle for each of the client's
-slots in the calendar in use. The block sustains 3 blocks per cycle in all
-(3000 blocks per 1000 cycles in the workload run of signoff-6) and loses no
-block within that contract.
+R x W + 4 blocks, where R is 0.07355 blocks per cycle (the share 0.073528 plus
+200 ppm, rounded up) for each of the client's slots in the calendar in use. The block
+sustains 3 blocks per cycle in all (3000 blocks per 1000 cycles in the
+workload run of signoff-6) and loses no block within that contract.
 
 Bringing up a slice
 -------------------

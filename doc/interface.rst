@@ -104,12 +104,12 @@ functional data and must be ignored outside shift.
 Block format
 ------------
 
-A block is 66 bits wide. Bits 1:0 are the sync header, which goes first on the
-line, and bits 65:2 are the payload. A data block has sync header ``01`` and a
-control block ``10``. For a control block, payload bits 7:0 (block bits 9:2)
-are the block type. In an ordered-set block (type ``0x4B``) payload bits 15:8,
-23:16 and 31:24 are the data octets D1 to D3 and payload bits 35:32 are the O
-code.
+A block is 66 bits wide. Bits 1:0 hold the sync header as IEEE 802.3 clause 49
+writes it, with its first bit in bit 1 (``01`` for data, ``10`` for control),
+and bits 65:2 are the payload. For a control block, payload bits 7:0 (block
+bits 9:2) are the block type. In an ordered-set block (type ``0x4B``) payload
+bits 15:8, 23:16 and 31:24 are the data octets D1 to D3 and payload bits 35:32
+are the O code.
 
 The mapper classifies every block it stores:
 
@@ -237,10 +237,11 @@ is lost until they agree again. When a frame start carries a calendar entry
 that differs from the provisioned entry of the calendar in use (the raw
 5-bit values are compared, so 0 and 31 differ), the PHY's mismatch flag is
 set and the clients of that slot (provisioned and received) are lost until
-the entry agrees again. A PHY's mismatch flags clear when it leaves lock. The
-two PHYs' frame starts are paired for the group's C when they arrive within
-15 ``clk_flx`` cycles of each other. A frame start without a partner in that
-window is not used for the switch.
+the entry agrees again. Until a PHY has seen OMF after it gained lock, its
+frame index is unknown and no calendar entry is checked. A PHY's mismatch
+flags clear when it leaves lock. The two PHYs' frame starts are paired for the
+group's C when they arrive within 15 ``clk_flx`` cycles of each other. A frame
+start without a partner in that window is not used for the switch.
 
 Request channel
 ---------------
@@ -251,11 +252,12 @@ Every word gets its output word exactly 8 cycles later. A word with
 ``req_count`` holds the number of blocks minus one. ``req_data`` is ignored.
 
 The framer keeps to this contract for every enabled client c. Over any W
-consecutive cycles, it asks for at most R x W + 4 blocks, where
-R = n x 0.0735 blocks per cycle and n is the client's number of slots in the
-calendar in use. 0.0735 is one slot's share of the group, 2 blocks per
-``clk_flx`` cycle x 1280 ps / 941.2 ps / 20 slots less the overhead. The
-container rate and the client's rate differ by at most 200 ppm.
+consecutive cycles, it asks for at most R x W + 4 blocks, where n is the
+client's number of slots in the calendar in use and R = n x 0.07355 (the share
+0.073528 plus 200 ppm, rounded up). One slot's share of the group is 4 blocks per
+``clk_flx`` cycle x 941.2 ps / 1280 ps / 40 positions x 20,460 / 20,461 =
+0.073528 blocks per ``clk_odu`` cycle. The container rate and the client's
+rate differ by at most 200 ppm.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -309,7 +311,7 @@ client where the opcode concerns one.
    * - 12
      - read calendar
      - returns one entry of the calendar in use (argument bits 9:5 slot, bit 10
-       PHY)
+       PHY). A slot of 20 or above reads 0.
 
 Settings take effect for every data request that arrives at least 3 cycles
 after the configuration word. For a request 1 or 2 cycles after it, the order
@@ -384,8 +386,10 @@ The idle adaptor changes at most one block per word:
 
 The fill that the marks are held against is the client's visible fill, 4 x
 (committed count in units of 4) minus the blocks taken from the ring, sent or
-deleted. Blocks held in the look-ahead still count as fill. The visible fill
-lags the true fill by up to 3 blocks and a few cycles, and the marks may be
+deleted. Blocks held in the look-ahead still count as fill. A block counts as
+committed once both PHYs have written its slot pair, and an even slot's block
+is written with the odd one after it. The visible fill lags the committed
+blocks by up to 3 blocks and 14 ``clk_odu`` cycles, and the marks may be
 compared with it before or after the word's own blocks. The idle on which a
 client restarts may itself be deleted when the fill is above the high mark.
 
@@ -420,7 +424,8 @@ The other blocks and bits are zero.
    * - others
      - zero
 
-Bits 6 to 10 of the status are sticky and are cleared by opcode 11. A read
+Bits 6 to 10 of the status are sticky and are cleared by opcode 11. Bits 9:8
+are set again at once while the PHY's mismatch flag holds. A read
 (opcodes 8, 9, 10 and 13) reflects exactly the request words that arrived
 before it and none that arrived after it: the fill, the state and the
 counters. The inserted-idle counter also counts the idles that fill a word
@@ -456,8 +461,9 @@ cycles) and becomes recovering. It reads nothing until its visible fill
 reaches the middle between its marks (their sum halved and rounded down). It
 then drops blocks up to the first idle or ordered set, which is the first
 block outside a packet, and runs from that block once the visible fill,
-counted from that block, is at the middle again. A client that only sends
-idles or fault ordered sets recovers too.
+counted from that block, is at the middle again. A recovery that is under way
+when the marks change may finish by the old marks or the new ones. A client
+that only sends idles or fault ordered sets recovers too.
 
 A client is inside a packet after a data block or an other-control block, and
 outside after an idle or an ordered set. A running client that is asked for
@@ -467,10 +473,11 @@ it is outside a packet, and becomes lost when it is inside one.
 Resets
 ------
 
-Each reset pin is synchronized into its own clock. The logic enters reset at
-the third rising edge after the pin falls and leaves it at the third rising
-edge after the pin rises, so a reset pulse must last at least 4 cycles of
-its clock.
+Each reset pin is synchronized into its own clock. The synchronized reset
+changes at the third rising edge after the pin changes and the logic acts on it
+from the fourth, both ways, so an output word due on or before the third edge
+after the pin falls is still sent. A reset pulse must last at least 4 cycles
+of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +496,8 @@ its clock.
    * - ``clk_flx`` logic alone
      - Both PHYs leave lock and nothing is stored. The committed counts, the
        calendars and the enables are kept. Every client is lost. Queued
-       calendar and enable writes wait until the reset ends.
+       calendar and enable writes wait until the reset ends. Opcode 8 keeps
+       showing the enable and slots of the last table received.
    * - both
      - Everything is cleared, including the calendars, enables and committed
        counts. This is the state after power-on. The two resets must overlap

@@ -31,8 +31,9 @@ Rates and sizes
      - 2.94 blocks per ``clk_odu`` cycle
      - 2 PHYs x 2 blocks x 781.25 MHz / 1.0625 GHz
    * - one slot
-     - 0.0735 blocks per ``clk_odu`` cycle
-     - one block per round of 20, less one overhead block in 20,461
+     - 0.073528 blocks per ``clk_odu`` cycle
+     - 4 blocks per ``clk_flx`` cycle x 941.2 ps / 1280 ps / 40 positions x
+       20,460 / 20,461
    * - output bus
      - 4 blocks per cycle
      - one request word per cycle
@@ -61,8 +62,9 @@ Rates and sizes
 
 The group input is 2.94 blocks per cycle, so the 3 blocks per cycle that the
 read side sustains is a capacity and not the container rate. Each container
-carries its client's rate within 200 ppm, and the adaptor inserts or deletes an
-idle in at most one word in 5,000.
+carries its client's rate within 200 ppm, and the adaptor inserts or deletes on
+average at most one idle in 5,000 of the client's blocks, which is one in
+68,000 / n ``clk_odu`` cycles for a client of n slots.
 
 Units
 -----
@@ -1622,9 +1624,10 @@ still to become a bench test.
        starts nothing while it sees the receiving domain in reset.
      - run ``resets``
    * - 5
-     - ``clk_odu`` drops its table copy when it sees the ``clk_flx`` in-reset
-       flag. A ``clk_flx`` reset counts as a table change, so the generation
-       moves on, and the table is sent again after a reset of either domain.
+     - ``clk_odu`` keeps its table copy through a reset of ``clk_flx`` alone
+       and drops it only when both domains are in reset. A ``clk_flx`` reset
+       counts as a table change, so the generation moves on, and the table is
+       sent again after a reset of either domain.
      - run ``resets``
    * - 6
      - The ``clk_flx`` logic stays in reset until ``clk_odu`` echoes its
@@ -1657,6 +1660,4 @@ still to become a bench test.
      - run ``collide``
 
 The snapshot is taken as the commit pointer starts a round, after that
-round's C bit is applied, and carries that round's generation. Rewriting an
-entry of the calendar in use with its own value is accepted without setting
-the sticky flag.
+round's C bit is applied, and carries that round's generation.
