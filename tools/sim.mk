@@ -32,3 +32,7 @@ SIM_GATE_START = -initreg random:$(SIM_SEED) --x-initial 0
 # end of the run into a SAIF file: $(call SIM_ACTIVITY_RUN,TOP,SECOND_TOP,FILES,FILE,SCOPE,FROM)
 SIM_ACTIVITY_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale $(SIM_TIMESCALE) \
 	--top $(1) --top $(2) --seed $(SIM_SEED) $(3) --activity $(4) --activity-scope $(5) --activity-from $(6)
+
+# Start the registers of one RTL module from random two-state values, as after power-on:
+# $(call SIM_RTL_RANDOM_START,MODULE)
+SIM_RTL_RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module $(1)
