@@ -294,7 +294,7 @@ The check does not measure ``clk_scan``, which reaches the same trees through
 the clock multiplexer of each OCC.
 
 In release 2.0 each macro's ``wclk`` and ``rclk`` passes a clock gate that
-opens only in the cycles that write or read that macro, and 455 gates that
+opens only in the cycles that write or read that macro, and 454 gates that
 synthesis adds sit before register banks of 16 bits or more. Every such gate
 takes ``scan_en`` on its test enable, so all of them are open in shift. The
 tree builder balances the gated branches against the free ones. The clock
@@ -510,7 +510,8 @@ order:
    * - 2
      - opcode 3, marks
      - sets the low and high fill marks. The low mark must be at least 8,
-       the high mark at least 8 above it and below 23 x n for n slots.
+       the high mark at least 8 above it and below 23 x n for n slots, and
+       their middle at most 21 x n - 6.
    * - 3
      - opcode 4, calendar write, once per slot
      - writes entry c + 1 for client c into the calendar in use. The write

@@ -240,8 +240,10 @@ set and the clients of that slot (provisioned and received) are lost until
 the entry agrees again. Until a PHY has seen OMF after it gained lock, its
 frame index is unknown and no calendar entry is checked. A PHY's mismatch
 flags clear when it leaves lock. The two PHYs' frame starts are paired for the
-group's C when they arrive within 15 ``clk_flx`` cycles of each other. A frame
-start without a partner in that window is not used for the switch.
+group's C when they arrive within 15 ``clk_flx`` cycles of each other. When
+the window ends with the frame start of one PHY alone, the two PHYs' C are
+compared as they stand: if they differ, every client is lost until they agree,
+and if they agree, the group takes that C.
 
 Request channel
 ---------------
@@ -253,10 +255,10 @@ Every word gets its output word exactly 8 cycles later. A word with
 
 The framer keeps to this contract for every enabled client c. Over any W
 consecutive cycles, it asks for at most R x W + 4 blocks, where n is the
-client's number of slots in the calendar in use and R = n x 0.07355 (the share
-0.073528 plus 200 ppm, rounded up). One slot's share of the group is 4 blocks per
-``clk_flx`` cycle x 941.2 ps / 1280 ps / 40 positions x 20,460 / 20,461 =
-0.073528 blocks per ``clk_odu`` cycle. The container rate and the client's
+client's number of slots in the calendar in use and R = n x 0.07355 (the
+share 0.073528 plus 200 ppm, rounded up). One slot's share of the group is
+4 blocks per ``clk_flx`` cycle x 941.2 ps / 1280 ps / 40 positions x
+20,460 / 20,461 = 0.073528 blocks per ``clk_odu`` cycle. The container rate and the client's
 rate differ by at most 200 ppm.
 
 Configuration words
@@ -286,8 +288,9 @@ client where the opcode concerns one.
    * - 3
      - marks
      - argument bits 9:0 are the low mark and bits 19:10 the high mark, in
-       blocks. The low mark must be at least 8 and the high mark at least 8
-       above it and below 23 x n.
+       blocks. The low mark must be at least 8, the high mark at least 8
+       above it and below 23 x n, and their middle (see Client states) at
+       most 21 x n - 6.
    * - 4
      - calendar write
      - argument bits 4:0 are the entry value, bits 9:5 the slot, bit 10 the PHY
@@ -334,8 +337,9 @@ marks as they stand. Outside the limits you can expect the following.
   over the high mark at once. The adaptor then inserts an idle when the last
   block sent was an idle, and deletes one only in a word without insertion.
 - With a high mark of 23 x n or more no idle is deleted before the ring
-  overflows. With a middle above 23 x n a recovering client overflows before
-  its fill reaches the middle, and it never runs.
+  overflows. With a middle above 21 x n - 6 a recovering client can overflow
+  before it drops its first round, and above 23 x n it overflows before its
+  fill reaches the middle. It then never runs.
 
 Calendar writes
 ~~~~~~~~~~~~~~~
@@ -389,7 +393,7 @@ The fill that the marks are held against is the client's visible fill, 4 x
 deleted. Blocks held in the look-ahead still count as fill. A block counts as
 committed once both PHYs have written its slot pair, and an even slot's block
 is written with the odd one after it. The visible fill lags the committed
-blocks by up to 3 blocks and 14 ``clk_odu`` cycles, and the marks may be
+blocks by up to 3 blocks and 17 ``clk_odu`` cycles, and the marks may be
 compared with it before or after the word's own blocks. The idle on which a
 client restarts may itself be deleted when the fill is above the high mark.
 
@@ -424,7 +428,8 @@ The other blocks and bits are zero.
    * - others
      - zero
 
-Bits 6 to 10 of the status are sticky and are cleared by opcode 11. Bits 9:8
+Bits 6 to 10 of the status are sticky and are cleared by opcode 11, in the
+order of the words, so an event of a word after the clear stays set. Bits 9:8
 are set again at once while the PHY's mismatch flag holds. A read
 (opcodes 8, 9, 10 and 13) reflects exactly the request words that arrived
 before it and none that arrived after it: the fill, the state and the
@@ -496,8 +501,11 @@ of its clock.
    * - ``clk_flx`` logic alone
      - Both PHYs leave lock and nothing is stored. The committed counts, the
        calendars and the enables are kept. Every client is lost. Queued
-       calendar and enable writes wait until the reset ends. Opcode 8 keeps
-       showing the enable and slots of the last table received.
+       calendar and enable writes wait until the reset ends. While status bit
+       11 is 1, bits 1:0 (PHY lock), 3:2 (each PHY's C) and 5 (C
+       disagreement) read 0, and they stay 0 after the reset until the first
+       table from ``clk_flx`` arrives. Opcode 8 keeps showing the enable and
+       slots of the last table received.
    * - both
      - Everything is cleared, including the calendars, enables and committed
        counts. This is the state after power-on. The two resets must overlap

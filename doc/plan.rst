@@ -59,6 +59,9 @@ Rates and sizes
    * - overflow
      - visible fill above 23 x n blocks
      - one round of margin for the leading PHY and the crossing
+   * - middle of the marks
+     - at most 21 x n - 6 blocks
+     - the gain of a recovery from the middle to its first drop (Client states)
 
 The group input is 2.94 blocks per cycle, so the 3 blocks per cycle that the
 read side sustains is a capacity and not the container rate. Each container
@@ -635,6 +638,18 @@ These rules fill in what the rules above leave open.
   again.
 - The look-ahead applies a word's consumption one cycle after the word's
   cycle 3, and cycles 2 and 3 hide the slots just taken.
+- The fetch engine counts a new step of the committed count from the cycle in
+  which the synchronizer shows it, and the visible fill four cycles later, so
+  that the first block of a step can be fetched before the cycle 3 of the
+  first word that can take it. A word of four blocks on one macro needs that
+  fetch, since it gets at most three direct reads of the macro.
+- A status read takes the queued writes and the overflow flag in its cycle 4,
+  the fetch-miss flag in cycle 5 and the state of opcode 8 in cycle 5 with the
+  losses of the two words before it, which is where the events of a word in
+  its own place would land. Opcode 11 clears each flag at the same place.
+- The slot count of opcode 8 is counted from the table that the read side
+  holds, so it changes with the enable and never shows the rebuild of the
+  successor tables.
 
 Client states
 ~~~~~~~~~~~~~
@@ -645,6 +660,18 @@ waits until its visible fill reaches the middle between its marks, and starts
 at the first idle or ordered set. It never restarts at an empty ring, and it
 recovers on a stream that carries only idles or fault ordered sets, which is
 what an Ethernet source sends after it has seen local fault.
+
+A recovering client waits for its visible fill to reach the middle of its
+marks and then drops up to its first round. The fill can cross the middle by
+a step of four, so it is at most middle + 3 there. The pick, scan and apply
+stages, the five-cycle successor walk and five fetch grants take up to 20
+``clk_odu`` cycles (18.8 ns, 15 ``clk_flx`` edges) before the drop is applied
+and the client runs. The commit pointer passes at most 60 positions in that
+time, so the client commits at most n + min(n, 20) blocks, which show in the
+fill as G(n) = 4 x floor((n + min(n, 20) + 3) / 4), at most 2n + 3. The fill
+therefore stays at or below 23 x n, the overflow limit, when the middle is at
+most 23 x n - 3 - (2n + 3) = 21 x n - 6. A slower fetch arbitration lengthens
+the wait by the client's rate for each cycle, which this limit does not cover.
 
 Resets
 ------
@@ -817,15 +844,15 @@ placement into 32 chains of at most 420 flops. No chain mixes ``clk_flx`` and
 The flop bound is the capacity of the chains, 32 x 420 = 13,440 flops. The
 first plan kept 10% of it free by a bound of 12,000 flops. That margin is
 dropped, because the look-ahead cannot lose its fifth block without breaking
-the request contract. The block has 13,173 flops, and the 10 flops of the two
-OCCs stay outside the chains.
+the request contract. Release 1.0 has 13,173 flops and release 2.0 has
+13,223 scan flops, and the 10 flops of the two OCCs stay outside the chains.
 
 Because no chain mixes the domains, each domain fills whole chains. The spare
 capacity of a domain, its chains x 420 less its scan flops, is what a later
 functional change can add in that domain before a chain must move. The table
-counts it from the chains of run route-5.
+counts it from the chains of release 2.0, run v2-route-3.
 
-.. list-table:: Spare chain capacity of each domain, run route-5
+.. list-table:: Spare chain capacity of each domain, run v2-route-3
    :header-rows: 1
 
    * - domain
@@ -842,12 +869,12 @@ counts it from the chains of run route-5.
      - 197
    * - ``clk_odu``
      - 22
-     - 416 to 417
-     - 9,160
+     - 419 to 420
+     - 9,220
      - 9,240
-     - 80
+     - 20
 
-The ``clk_odu`` count is the one to watch when the read side grows. Beyond 80
+The ``clk_odu`` count is the one to watch when the read side grows. Beyond 20
 more ``clk_odu`` flops a chain has to move from ``clk_flx``, and ``clk_flx``
 can give one up only after losing 223 flops, since nine chains hold 3,780.
 

@@ -10,6 +10,10 @@ ifneq ($(BUILD_DIR),$(V2_DIR))
 V2_SOURCES := $(V2_DIR)/src
 V2_PATCHES := $(sort $(wildcard eco/eco1_*.patch)) $(sort $(wildcard v2/v2_*.patch))
 V2_RTL := $(addprefix $(V2_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
+
+# The level without its repair patches, on which each repair test must fail
+V2_REPAIR_PATCHES := $(sort $(wildcard v2/v2_repair*.patch))
+V2_UNREPAIRED := $(V2_DIR)/unrepaired
 V2_SOURCE_FILES := $(sort $(wildcard rtl/*.sv)) design.json model/imp_model.sv $(wildcard tb/*.sv tb/*.svh tb/*.rst tb/models/*.v)
 
 # The level's own settings
@@ -29,20 +33,29 @@ v2_make = $(MAKE) --no-print-directory $(V2_LEVEL)
 
 v2-sources: $(V2_SOURCES)/design.json
 
-# Copy the sources, apply the patches and point the copy's design file at the copy
+# Copy the sources, apply the patches and point the copy's design file at the copy:
+# $(call v2_copy,FOLDER,PATCHES)
+define v2_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl tb model design.json $(1)/
+set -e; for patch in $(2); do patch -p1 --no-backup-if-mismatch -d $(1) < $$patch; done
+python3 -c 'import json, sys; \
+  d = json.load(open("design.json")); root = sys.argv[1]; \
+  moved = lambda p: f"{root}/{p}" if p.split("/")[0] in ("rtl", "tb", "model") else p; \
+  d["files"] = [moved(p) for p in d["files"]]; d["model"] = moved(d["model"]); \
+  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
+  d["bench"]["inc"] = [moved(p) for p in d["bench"]["inc"]]; \
+  json.dump(d, open(f"{root}/design.json", "w"), indent=2)' $(1)
+endef
+
 $(V2_SOURCES)/design.json: $(V2_PATCHES) $(V2_SOURCE_FILES)
 	@echo "Release 2.0 sources: $(words $(V2_PATCHES)) patches on a copy in $(V2_SOURCES)"
-	rm -rf $(V2_SOURCES)
-	mkdir -p $(V2_SOURCES)
-	cp -r rtl tb model design.json $(V2_SOURCES)/
-	set -e; for patch in $(V2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(V2_SOURCES) < $$patch; done
-	python3 -c 'import json, sys; \
-	  d = json.load(open("design.json")); root = sys.argv[1]; \
-	  moved = lambda p: f"{root}/{p}" if p.split("/")[0] in ("rtl", "tb", "model") else p; \
-	  d["files"] = [moved(p) for p in d["files"]]; d["model"] = moved(d["model"]); \
-	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
-	  d["bench"]["inc"] = [moved(p) for p in d["bench"]["inc"]]; \
-	  json.dump(d, open(f"{root}/design.json", "w"), indent=2)' $(V2_SOURCES)
+	$(call v2_copy,$(V2_SOURCES),$(V2_PATCHES))
+
+$(V2_UNREPAIRED)/design.json: $(V2_PATCHES) $(V2_SOURCE_FILES)
+	@echo "Release 2.0 sources without the repair: $(words $(filter-out $(V2_REPAIR_PATCHES),$(V2_PATCHES))) patches on a copy in $(V2_UNREPAIRED)"
+	$(call v2_copy,$(V2_UNREPAIRED),$(filter-out $(V2_REPAIR_PATCHES),$(V2_PATCHES)))
 
 V2_SYNTH_NETLIST := $(V2_DIR)/synth/$(DESIGN).v
 V2_PLACED := $(V2_DIR)/10_repair
@@ -59,7 +72,7 @@ v2-route: v2-place
 	$(v2_make) route views
 
 # The proof of the clock-gated netlist ends without an answer, which is listed as open
-V2_EQUIVALENCE_OPEN := the proof finds no relation for the latches of the 455 inferred clock gates (run equiv-2)
+V2_EQUIVALENCE_OPEN := the proof finds no relation for the latches of the inferred clock gates (run equiv-2)
 
 v2-equivalence: v2-place
 	EQUIVALENCE_OPEN="$(V2_EQUIVALENCE_OPEN)" $(v2_make) equivalence

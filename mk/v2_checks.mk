@@ -14,7 +14,7 @@ v2_inputs = @for file in $(1); do \
 	done
 
 .PHONY: v2-check-floorplan v2-check-utilization v2-check-vt v2-check-clock-tree v2-check-scan v2-check-views \
-  v2-check-xprop v2-check-idle-gates v2-check-occ v2-check-idle-power
+  v2-check-xprop v2-check-idle-gates v2-check-occ v2-check-idle-power v2-check-repair
 
 # Floorplan and scan on the routed database before fill
 # The routed DEF serves better than the placed one, because the layer rule counts wires and
@@ -215,3 +215,34 @@ v2-check-idle-power:
 	@grep -q "^check-idle-power: idle power above" $(V2_POWER_FAULT)/check.log \
 	  || { tail -20 $(V2_POWER_FAULT)/check.log; echo "$@: FAIL, the check failed for another cause"; exit 1; }
 	@echo "$@: PASS, the check failed on the open root and macro gates, as it must"
+
+# Repair tests, one a fault of the read side, the calendar transfer or the status
+# Each run must fail on the level without its repair patches and pass on the level. The
+# recovery run's marks are the report's on the first and the top of the stated limits for 26
+# slots on the second. The overflow run is listed open: the overflow is still found on the
+# visible fill, which lags a ring entry written again.
+V2_REPAIR := $(V2_CHECKS)/repair
+v2_comma := ,
+v2_space := $(subst x,,x x)
+V2_REPAIR_RUNS := status_order flx_reset_status power_on_fill power_on_fill@$(subst $(v2_space),$(v2_comma),$(call SIM_RTL_RANDOM_START,imp_mapper)) \
+  lone_frame_start slot_count odu_reset_write line_pause overflow
+V2_REPAIR_OPEN := overflow
+
+# Cases of the crossing model on the patched copy. The twice-taken write needs the in-reset
+# flag's synchronizer to resolve an edge late, which the run makes with late_landing, and it is
+# listed open.
+V2_MODEL_RUNS := switch_low_fill reset_write_twice@@+late_landing
+v2_repair_files = tb/cells/ICGx2_ASAP7_75t_R.v tb/cells/AO22x2_ASAP7_75t_R.v $(MACRO_MODEL) \
+	$(call v2_idle_gates_sources,$(1)) +incdir+tests/repair tests/repair/repair_tb.sv
+v2_repair = SIMULATION='$(call SIM_RUN,repair_tb,,)' SIMULATION_FILES='$(call v2_repair_files,$(1))' \
+	REPAIR_OPEN='$(2)' scripts/check_repair.sh
+
+v2-check-repair: $(V2_UNREPAIRED)/design.json
+	@echo "$@: covers the nine faults of the read side, the calendar transfer and the status at the ports,"
+	@echo "$@: on the patched RTL and on the RTL without the repair patches"
+	@echo "$@: and two cases of the crossing model on the patched RTL"
+	@echo "$@: leaves out the netlist, and judges neither the overflow run nor the twice-taken write, which are listed open"
+	$(call v2_inputs,$(V2_SOURCES)/design.json)
+	$(call v2_repair,$(V2_UNREPAIRED)/rtl,) $@-unrepaired FAIL $(V2_REPAIR)/unrepaired $(V2_REPAIR_RUNS) recovery
+	$(call v2_repair,$(V2_SOURCES)/rtl,$(V2_REPAIR_OPEN)) $@ PASS $(V2_REPAIR)/repaired $(V2_REPAIR_RUNS) recovery@@+low_mark=536,+high_mark=544
+	$(call v2_repair,$(V2_SOURCES)/rtl,reset_write_twice) $@-model PASS $(V2_REPAIR)/model $(V2_MODEL_RUNS)

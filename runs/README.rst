@@ -232,6 +232,15 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - no marker beyond a stock block's
      - 13,229
+   * - `v2-route-3 <v2-route-3.rst>`_
+     - release 2.0 with ``v2/v2_repair.patch`` (run `repair-1 <repair-1.rst>`_)
+     - GDS and views
+     - +16.6 (flow)
+     - 0
+     - +10.0 (flow)
+     - none
+     - 0
+     - 13,195 without macros, taps and fill
 
 Design rules outside the default sample of the drc check are in runs
 `drc-1 <drc-1.rst>`_ (seeds 2 and 3), `drc-2 <drc-2.rst>`_ (seeds 4 to
@@ -250,8 +259,10 @@ the clock gates.
 level and of run signoff-8 for the ECO level, written by ``make signoff
 SIGNOFF_RECORD=1`` (``signoff run --record``); signoff-8 wrote the release
 level's rows again unchanged. The release 2.0 rows come from run
-v2-signoff-1 (``signoff run signoff/imp_mapper_v2.toml --record``). Later whole runs
-compare their figures with it, within 2%.
+v2-signoff-1 (``signoff run signoff/imp_mapper_v2.toml --record``), and those of
+the bench, size, placement, routing and power checks were written again on the
+layout of run v2-route-3 (``--only bench,size,placement,routing,power
+--record``). Later whole runs compare their figures with them, within 2%.
 
 Power runs
 ----------

@@ -41,15 +41,15 @@ imp_mapper_eco1,setup_slack_ns,0.03576
 imp_mapper_eco1,synth_cells,83772
 imp_mapper_eco1,timed_endpoints,95022
 imp_mapper_eco1,wire_length_um,810021
-imp_mapper_v2,bench_cycles,12869
+imp_mapper_v2,bench_cycles,12885
 imp_mapper_v2,bench_idle_end_ns,10138.4
 imp_mapper_v2,bench_idle_start_ns,726.4
 imp_mapper_v2,bench_in_blocks_lost,0
 imp_mapper_v2,bench_out_blocks_per_kcycle,3000
 imp_mapper_v2,bench_request_latency_cycles,8
-imp_mapper_v2,bench_window_end_ns,11659.4
-imp_mapper_v2,bench_window_start_ns,4129.8
-imp_mapper_v2,cell_area_um2,13216
+imp_mapper_v2,bench_window_end_ns,11674.4
+imp_mapper_v2,bench_window_start_ns,4144.8
+imp_mapper_v2,cell_area_um2,13194.8
 imp_mapper_v2,core_area_um2,25399.7
 imp_mapper_v2,die_area_um2,26834.1
 imp_mapper_v2,excepted_endpoints,4848
@@ -57,8 +57,8 @@ imp_mapper_v2,exceptions,27
 imp_mapper_v2,hold_slack_ns,0.011992
 imp_mapper_v2,max_delays_ns,0.94
 imp_mapper_v2,period_ns,0.9412
-imp_mapper_v2,power_mw,74.3636
+imp_mapper_v2,power_mw,74.5502
 imp_mapper_v2,setup_slack_ns,0.024004
-imp_mapper_v2,synth_cells,77169
+imp_mapper_v2,synth_cells,78122
 imp_mapper_v2,timed_endpoints,96906
-imp_mapper_v2,wire_length_um,784238
+imp_mapper_v2,wire_length_um,780699

@@ -82,6 +82,7 @@ step flow make ci-flow
 step scan make check-scan check-scan-fault
 step xprop make check-xprop check-xprop-fault
 step idle-gates make check-idle-gates check-idle-gates-fault
+step v2-repair make v2-check-repair
 step occ-netlist make check-occ-netlist check-occ-netlist-fault
 
 # Collect the background steps

@@ -143,7 +143,8 @@ commands=$!
 
 # Run the project's own checks on the release 2.0 layout
 own_checks=(floorplan utilization vt clock-tree scan views xprop idle-gates occ idle-power)
-for check in "${own_checks[@]}"; do
+v2_checks=("${own_checks[@]}" repair)
+for check in "${v2_checks[@]}"; do
   if [ -n "$v2_built" ]; then
     step "v2-$check" make "v2-check-$check"
   else
