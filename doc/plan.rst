@@ -1616,75 +1616,155 @@ runs in every cycle.
 Protocol rules from the models
 ------------------------------
 
-Two Murphi models (``model/murphi``, run by ``make model``) check the calendar
-messages and the read pipeline at the smallest size at which requests
-collide. Each counterexample that they found was removed by one of the rules
-below, which are part of this specification. The rules marked open have not
-yet been checked against the RTL by a bench run, and each counterexample is
-still to become a bench test.
+Two Murphi models (``model/murphi``, run by ``make model``) check the
+calendar crossing as the RTL builds it and the read pipeline, each at the
+smallest size at which messages or requests collide. The crossing model
+steps both clocks at a ratio of 1.36 (34 to 25), inside the 1.3597 to 1.3602
+that two clocks within 100 ppm allow, from every start phase, and lets each
+synchronizer take a change at the first or second receiving edge, which the
+0.94 ns bound on crossing paths gives. The rules of the crossing are those of
+the RTL. Each names the figure of the clock ratio that it relies on, and the
+status gives what was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 22 28
+
+   * - no.
+     - rule of the crossing
+     - ratio figure
+     - status
+   * - 1
+     - A write crosses to ``clk_flx`` by a toggle, with its data held in its
+       queue slot. ``clk_flx`` takes it only while it sees ``clk_odu`` out of
+       reset and no write is pending.
+     - a taken write lands at most 3 ``clk_flx`` cycles (3.84 ns) into a
+       ``clk_odu`` reset, before the next write can reach the slot (5
+       ``clk_odu`` cycles, 4.71 ns)
+     - model calendar_rtl, passed; runs ``config``, ``resets``
+   * - 2
+     - A taken write is applied when no table message is in flight. It is
+       kept through a ``clk_odu`` reset and dropped only when both domains
+       are in reset.
+     - none
+     - model calendar_rtl, passed; run ``odu_reset_write``
+   * - 3
+     - A table message crosses by a toggle with its generation, group C,
+       lock and lost flags held. The calendars and enables are read in
+       place, which is safe because writes wait for the acknowledge.
+     - none
+     - model calendar_rtl, passed
+   * - 4
+     - A table change during a flight is sent after the acknowledge, 5 to 7
+       ``clk_flx`` cycles after the launch.
+     - 3 to 4 ``clk_odu`` cycles are 2.2 to 3.0 ``clk_flx`` cycles
+     - model calendar_rtl, passed
+   * - 5
+     - A commit reaches its Gray step 4 ``clk_flx`` cycles later, and the
+       fetch engine counts it 2 to 3 ``clk_odu`` cycles after that. Counts
+       are not held while a table message waits, so after a calendar switch
+       the counts of rounds mapped by the new calendar can arrive up to 3
+       ``clk_odu`` cycles before the table that carries it, and a client
+       whose fill runs out in that time takes one block out of order.
+     - not ordered against rule 4
+     - model calendar_rtl, fails on this case (the switch gives a client a
+       second position, which it reads late); run ``switch_low_fill``, 44
+       switches at a fill of 0 to 4 blocks, passes without reaching the
+       window, the nearest step landing 2 cycles after its table; open
+   * - 6
+     - The Gray count moves at most one step a ``clk_flx`` cycle, and
+       ``clk_odu`` counts a step on each change of its parity, so it must
+       see every value for one edge at least.
+     - 1280 ps > 941.2 ps, which holds only while the bits of one count
+       reach their first stages within 338 ps of each other. The 0.94 ns
+       bound does not limit that skew.
+     - assumed by the model, not checked on the layout
+   * - 7
+     - A snapshot is launched when a round's first pair reaches the fourth
+       count stage, with the counts before the round, the round's entry and
+       the generation of the calendar that mapped the pair. ``clk_odu``
+       accepts it only if that generation equals its table's.
+     - none
+     - model calendar_rtl, passed; runs ``switch``, ``lock``
+   * - 8
+     - ``clk_flx`` launches table messages and snapshots only 4 cycles after
+       it sees the ``clk_odu`` reset end, and ``clk_odu`` drops what arrives
+       while in reset and for 6 cycles after it. The table is sent again
+       after a reset of either domain.
+     - 6 ``clk_flx`` cycles (7.68 ns) outlast 6 ``clk_odu`` cycles
+       (5.65 ns), and 4 ``clk_flx`` cycles are at least 5 ``clk_odu``
+       cycles
+     - model calendar_rtl, passed; run ``resets``
+   * - 9
+     - A ``clk_flx`` reset clears the message and snapshot toggles. The
+       cleared toggle may reach ``clk_odu`` a cycle before the in-reset flag
+       does, and the read side then accepts nothing, because the flag is a
+       loss cause in the cycle of the acceptance.
+     - one ``clk_flx`` cycle is longer than one ``clk_odu`` cycle
+     - model calendar_rtl, passed; run ``resets``
+   * - 10
+     - The table copy in ``clk_odu`` is kept through a reset of either
+       domain alone and cleared only when both are in reset. A ``clk_flx``
+       reset alone does not step the generation. Every client is lost while
+       ``clk_odu`` sees the ``clk_flx`` in-reset flag, and the status shows
+       no lock, C or disagreement then.
+     - none
+     - model calendar_rtl, passed; runs ``resets``, ``flx_reset_status``
+   * - 11
+     - When both PHYs are locked again after a loss of lock, the commit
+       pointer restarts at the next pair of the leading PHY, and earlier
+       rounds are never committed. Every client is lost while either PHY is
+       out of lock.
+     - none
+     - model calendar_rtl, passed; run ``lock``
+   * - 12
+     - The group C changes 2 ``clk_flx`` cycles after the second frame start
+       of a pair, or when the pairing window ends with one frame start. The
+       first round of a frame is committed with it if the frame start
+       reaches ``calendar_sync`` a cycle before that round's first position.
+     - none
+     - model calendar_rtl, passed, with the frame start's alignment
+       assumed; runs ``switch``, ``lone_frame_start``
+
+A write that a ``clk_odu`` reset catches at one phase can be taken twice: the
+reset clears the request toggle a cycle after it starts, and that change can
+reach ``clk_flx`` a cycle before the in-reset flag. The model holds one event
+a run and does not reach it. Run ``reset_write_twice`` shows it at the ports
+(the dropped-write flag set after the reset) when the flag's synchronizer
+resolves an edge late, which the run forces, and the case stays open.
+
+The read pipeline's rules below came from the second model, which found the
+failing case that each removes.
 
 .. list-table::
    :header-rows: 1
    :widths: 6 64 30
 
    * - no.
-     - rule
+     - rule of the read pipeline
      - status in the RTL
-   * - 1
-     - From a table change until ``clk_odu`` has taken the table message that
-       carries it, the counts sent to ``clk_odu`` are held. Commits go on.
-     - run ``switch``
-   * - 2
-     - Once both PHYs are locked, the commit pointer restarts at the next round
-       that the leading PHY starts. Earlier rounds are never committed.
-     - run ``lock``
-   * - 3
-     - Every client is lost while either PHY is out of lock. Each table
-       message carries a restart flag, set by any restart of the commit
-       pointer since the previous message, which makes every client lost.
-     - run ``lock``; a loss and a relock between two table messages cannot
-       be made at the ports, because a relock takes a frame
-   * - 4
-     - Toggles and held data are not cleared by their own domain's reset
-       alone. A receiver acknowledges and discards messages while its domain
-       is in reset or while it sees the other domain in reset, and a sender
-       starts nothing while it sees the receiving domain in reset.
-     - run ``resets``
-   * - 5
-     - ``clk_odu`` keeps its table copy through a reset of ``clk_flx`` alone
-       and drops it only when both domains are in reset. A ``clk_flx`` reset
-       counts as a table change, so the generation moves on, and the table is
-       sent again after a reset of either domain.
-     - run ``resets``
-   * - 6
-     - The ``clk_flx`` logic stays in reset until ``clk_odu`` echoes its
-       in-reset flag, and its senders wait for the echo to fall.
-     - run ``resets``
-   * - 7
+   * - 13
      - Each macro's arbiter considers, for each client, the first of its next
        five positions that is neither held nor being fetched and lies on that
        macro, so a client can get fetches on several macros in one cycle.
      - run ``collide``, seeds 1 to 10; the fetch engine's order differs
        from this rule as the read-side rules state
-   * - 8
+   * - 14
      - A client with two or more waiting positions on a macro goes first, then
        the served client, then the emptiest look-ahead.
      - run ``collide``, seeds 1 to 10; the fetch engine's order differs
        from this rule as the read-side rules state
-   * - 9
+   * - 15
      - An idle is deleted only if its replacement is held or being fetched
        and, of the four positions after it, at most two that are neither held
        nor being fetched share a macro.
      - run ``collide``, seeds 1 to 10; the fetch engine's order differs
        from this rule as the read-side rules state
-   * - 10
+   * - 16
      - Fetches in flight count as look-ahead hits.
      - in the RTL, run ``collide``
-   * - 11
+   * - 17
      - A word copies its look-ahead words in the cycle of its first macro
        reads (cycle 4 of the request pipeline), before a refill can reuse the
        entry.
      - run ``collide``
-
-The snapshot is taken as the commit pointer starts a round, after that
-round's C bit is applied, and carries that round's generation.

@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
-MODEL_NAMES := calendar read_pipeline
+MODEL_NAMES := calendar_rtl read_pipeline
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
@@ -23,19 +23,21 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # Run the models one after the other, so that no more than MODEL_THREADS
-# threads run at once even under make -j.
+# threads run at once even under make -j. A failing model does not stop the next.
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
-	@for name in $(MODEL_NAMES); do \
+	@failed=""; \
+	for name in $(MODEL_NAMES); do \
 	  echo "Model $$name: checking, at most $(MODEL_SECONDS) s"; \
 	  status=0; \
 	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
 	  grep -E "cover|states, " $(MODEL_BUILD)/$$name.log | sed "s/^[[:space:]]*/  /"; \
 	  if [ $$status -eq 124 ]; then \
-	    echo "Model $$name: did not finish within $(MODEL_SECONDS) s"; exit 1; \
+	    echo "Model $$name: did not finish within $(MODEL_SECONDS) s"; failed="$$failed $$name"; continue; \
 	  fi; \
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
 	    grep -A 3 "error trace for the error\|liveness property" $(MODEL_BUILD)/$$name.log | head -n 8; \
-	    echo "Model $$name: FAILED, see $(MODEL_BUILD)/$$name.log"; exit 1; \
+	    echo "Model $$name: FAILED, see $(MODEL_BUILD)/$$name.log"; failed="$$failed $$name"; continue; \
 	  fi; \
 	  echo "Model $$name: passed"; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "Models failed:$$failed"; exit 1; fi
