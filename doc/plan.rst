@@ -1668,8 +1668,8 @@ status gives what was run.
        whose fill runs out in that time takes one block out of order.
      - not ordered against rule 4
      - model calendar_rtl, fails on this case (the switch gives a client a
-       second position, which it reads late); run ``switch_low_fill``, 44
-       switches at a fill of 0 to 4 blocks, passes without reaching the
+       second position, which it reads late); run ``switch_low_fill``, 23
+       client switches at a fill of 0 to 4 blocks, passes without reaching the
        window, the nearest step landing 2 cycles after its table; open
    * - 6
      - The Gray count moves at most one step a ``clk_flx`` cycle, and
