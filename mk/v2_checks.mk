@@ -237,7 +237,7 @@ v2_repair_files = tb/cells/ICGx2_ASAP7_75t_R.v tb/cells/AO22x2_ASAP7_75t_R.v $(M
 v2_repair = SIMULATION='$(call SIM_RUN,repair_tb,,)' SIMULATION_FILES='$(call v2_repair_files,$(1))' \
 	REPAIR_OPEN='$(2)' scripts/check_repair.sh
 
-v2-check-repair: $(V2_UNREPAIRED)/design.json
+v2-check-repair: $(V2_SOURCES)/design.json $(V2_UNREPAIRED)/design.json
 	@echo "$@: covers the nine faults of the read side, the calendar transfer and the status at the ports,"
 	@echo "$@: on the patched RTL and on the RTL without the repair patches"
 	@echo "$@: and two cases of the crossing model on the patched RTL"
