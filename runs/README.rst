@@ -241,6 +241,16 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - 0
      - 13,195 without macros, taps and fill
+   * - `signoff-10 <signoff-10.rst>`_
+     - commit 563575e (repaired release 2.0), from a clean checkout
+     - whole sign-off, SIGNOFF FAIL on the record alone (excepted endpoints
+       4,992 against 4,848 recorded)
+     - +23.9 at SS (sign-off)
+     - 0
+     - +9.7 at FF (sign-off)
+     - none
+     - no marker beyond a stock block's
+     - 13,195
 
 Design rules outside the default sample of the drc check are in runs
 `drc-1 <drc-1.rst>`_ (seeds 2 and 3), `drc-2 <drc-2.rst>`_ (seeds 4 to

@@ -29,8 +29,17 @@ step() {
   shift
   echo "ci: step $name: $*"
   local start=$SECONDS
-  "$@"
-  count "$name" $? $((SECONDS - start))
+  "$@" 2>&1 | tee "build/ci/$name.log"
+  count "$name" "${PIPESTATUS[0]}" $((SECONDS - start))
+  keep_open_items "$name"
+}
+
+# Keep the listed open items that a step reported
+keep_open_items() {
+  local name="$1" line
+  while IFS= read -r line; do
+    open_items+=("$name: ${line#OPEN }")
+  done < <(grep -E "^OPEN " "build/ci/$name.log")
 }
 
 # Start one step in the background, with its output and time in build/ci
@@ -59,10 +68,7 @@ collect() {
   cat "build/ci/$name.log"
   count "$name" "$status" "$seconds"
 
-  # Keep the listed open items that the step reported
-  while IFS= read -r line; do
-    open_items+=("$name: ${line#OPEN }")
-  done < <(grep -E "^OPEN " "build/ci/$name.log")
+  keep_open_items "$name"
 }
 
 ci_start=$SECONDS
