@@ -270,9 +270,10 @@ level and of run signoff-8 for the ECO level, written by ``make signoff
 SIGNOFF_RECORD=1`` (``signoff run --record``); signoff-8 wrote the release
 level's rows again unchanged. The release 2.0 rows come from run
 v2-signoff-1 (``signoff run signoff/imp_mapper_v2.toml --record``), and those of
-the bench, size, placement, routing and power checks were written again on the
-layout of run v2-route-3 (``--only bench,size,placement,routing,power
---record``). Later whole runs compare their figures with them, within 2%.
+the bench, size, placement, routing, power and sdc checks were written again
+on the layout of run v2-route-3 (``--only bench,size,placement,routing,power
+--record``, then ``--only sdc,constrained,exceptions --record`` after run
+signoff-10). Later whole runs compare their figures with them, within 2%.
 
 Power runs
 ----------
