@@ -874,9 +874,9 @@ each of them on the RTL (``make occ-sim``) and on the final netlist of route-6
        root gate, arrives 1,496 ps after the pin in the final stage of run
        route-6. The trigger's own latency is not credited. In release 2.0
        the wait is at least 2.11 ns, because ``scan_en`` also reaches the
-       test enables of 471 more clock gates. Its latest path, to the read
-       gate of macro 0, arrives 2,102 ps after the pin in the final stage of
-       run v2-route-2.
+       test enables of 470 more clock gates. Its latest path, to the test
+       enable of a bank gate, arrives 1,691 ps after the pin in the final
+       stage of run v2-route-3, so the wait leaves 0.42 ns of margin.
    * - ``clk_scan`` while ``scan_en`` changes
      - low, both pulse gates closed
      - low, both pulse gates closed

@@ -241,6 +241,16 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - 0
      - 13,195 without macros, taps and fill
+   * - `signoff-11 <signoff-11.rst>`_
+     - commit 850662c (repaired release 2.0), from a clean checkout
+     - whole sign-off of release 2.0, SIGNOFF PASS, lock, frozen, record and
+       the power goal passed
+     - +23.9 at SS (sign-off)
+     - 0
+     - +9.7 at FF (sign-off)
+     - none
+     - no marker beyond a stock block's
+     - 13,195
    * - `signoff-10 <signoff-10.rst>`_
      - commit 563575e (repaired release 2.0), from a clean checkout
      - whole sign-off, SIGNOFF FAIL on the record alone (excepted endpoints
