@@ -219,14 +219,17 @@ v2-check-idle-power:
 # Repair tests, one a fault of the read side, the calendar transfer or the status
 # Each run must fail on the level without its repair patches and pass on the level. The
 # recovery run's marks are the report's on the first and the top of the stated limits for 26
-# slots on the second. The overflow run is listed open: the overflow is still found on the
-# visible fill, which lags a ring entry written again.
+# slots on the second. The second calendar switch gives clients 0 and 1 six positions each with
+# the framer asking 10% above R, so that their fills stay low when the frame starts. The overflow
+# runs fill the ring of 13 and 15 positions to 24 rounds and ask at R, and fill that of 16
+# positions with the framer asking 2% below R. No run is listed open.
 V2_REPAIR := $(V2_CHECKS)/repair
 v2_comma := ,
 v2_space := $(subst x,,x x)
 V2_REPAIR_RUNS := status_order flx_reset_status power_on_fill power_on_fill@$(subst $(v2_space),$(v2_comma),$(call SIM_RTL_RANDOM_START,imp_mapper)) \
-  lone_frame_start slot_count odu_reset_write line_pause overflow
-V2_REPAIR_OPEN := overflow
+  lone_frame_start lone_frame_start@@+width=6,+rate=110 slot_count odu_reset_write line_pause overflow overflow@@+positions=15 \
+  overflow@@+positions=16,+rate=98
+V2_REPAIR_OPEN :=
 
 # Cases of the crossing model on the patched copy. The twice-taken write needs the in-reset
 # flag's synchronizer to resolve an edge late, which the run makes with late_landing, and it is
@@ -241,8 +244,8 @@ v2-check-repair: $(V2_SOURCES)/design.json $(V2_UNREPAIRED)/design.json
 	@echo "$@: covers the nine faults of the read side, the calendar transfer and the status at the ports,"
 	@echo "$@: on the patched RTL and on the RTL without the repair patches"
 	@echo "$@: and two cases of the crossing model on the patched RTL"
-	@echo "$@: leaves out the netlist, and judges neither the overflow run nor the twice-taken write, which are listed open"
+	@echo "$@: leaves out the netlist, and does not judge the twice-taken write, which is listed open"
 	$(call v2_inputs,$(V2_SOURCES)/design.json)
 	$(call v2_repair,$(V2_UNREPAIRED)/rtl,) $@-unrepaired FAIL $(V2_REPAIR)/unrepaired $(V2_REPAIR_RUNS) recovery
-	$(call v2_repair,$(V2_SOURCES)/rtl,$(V2_REPAIR_OPEN)) $@ PASS $(V2_REPAIR)/repaired $(V2_REPAIR_RUNS) recovery@@+low_mark=536,+high_mark=544
+	$(call v2_repair,$(V2_SOURCES)/rtl,$(V2_REPAIR_OPEN)) $@ PASS $(V2_REPAIR)/repaired $(V2_REPAIR_RUNS) recovery@@+low_mark=491,+high_mark=499
 	$(call v2_repair,$(V2_SOURCES)/rtl,reset_write_twice) $@-model PASS $(V2_REPAIR)/model $(V2_MODEL_RUNS)

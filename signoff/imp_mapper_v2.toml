@@ -81,13 +81,18 @@ reason = "handshake toggles and their echoes, and the committed counts in Gray c
 # Held data
 [[crossing]]
 scheme = "qualified"
-from = ["u_fill_tracker.snapshot_entry", "u_fill_tracker.snapshot_count", "u_fill_tracker.snapshot_generation"]
+from = ["u_fill_tracker.snapshot_entry", "u_fill_tracker.snapshot_count", "u_fill_tracker.snapshot_generation", "u_fill_tracker.snapshot_lap"]
 reason = "a ring-position snapshot is held from its toggle until the echo returns, and is taken only after the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_slot_buffer.ring_class"]
 reason = "class flags of an entry are written before its block is committed and read only below the synchronized committed count"
+
+[[crossing]]
+scheme = "other"
+from = ["u_fill_tracker.entry_lap"]
+reason = "a ring entry's pass mark is taken by a single flop with each macro read, to find an entry written again; the mark changes at least a clk_flx cycle before the line writes the entry, so a mark taken as it changes comes with a block read before the write, and either value is safe"
 
 [[crossing]]
 scheme = "qualified"

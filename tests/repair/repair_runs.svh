@@ -153,21 +153,29 @@
   // Calendar switch with one bad frame start (fault 3)
   task automatic run_lone_frame_start();
     int bad_phy;
+    int width;
+    int rate;
     longint earlier [3];
     if (!$value$plusargs("bad_phy=%d", bad_phy))
       bad_phy = 1;
+    // Positions of clients 0 and 1, and the framer's rate in percent of R, which above 100 keeps the fill low
+    if (!$value$plusargs("width=%d", width))
+      width = 3;
+    if (!$value$plusargs("rate=%d", rate))
+      rate = 100;
     watchdog_limit = 300000;
     power_on();
 
-    // Calendar A: positions 0 to 2 client 0, 3 to 5 client 1; B the reverse; position 8 client 2 in both
-    for (int j = 0; j < 3; j++) begin
+    // Calendar A: positions 0 to 2 client 0, 3 to 5 client 1; B the reverse; position 8 client 2 in both.
+    // With a width of w, positions 0 to w - 1 and w to 2w - 1, and client 2 after them.
+    for (int j = 0; j < width; j++) begin
       give(0, j, 0);
-      give(0, j + 3, 1);
+      give(0, j + width, 1);
       give(1, j, 1);
-      give(1, j + 3, 0);
+      give(1, j + width, 0);
     end
-    give(0, 8, 2);
-    give(1, 8, 2);
+    give(0, width > 3 ? 2 * width : 8, 2);
+    give(1, width > 3 ? 2 * width : 8, 2);
     for (int c = 0; c < 3; c++) begin
       set_stream(c, 24, GAP_MIXED, 6 + 3 * c, 4);
       paced_enable(c, 1'b1);
@@ -183,8 +191,9 @@
     bad_start[1][bad_phy] = 1'b1;
     start_line(0);
     for (int c = 0; c < 3; c++)
-      ask(c, SLOT_RATE * (c < 2 ? 3 : 1), 0);
-    $display("[%0d] frame 1 switches to B with a bad frame start on PHY %0d", odu_cycle, bad_phy);
+      ask(c, SLOT_RATE * (c < 2 ? width : 1) * rate / 100.0, 0);
+    $display("[%0d] frame 1 switches to B with a bad frame start on PHY %0d, %0d positions each, asking at %0d%% of R",
+             odu_cycle, bad_phy, width, rate);
 
     // Run up to frame 1, with every client running before it
     while (block_number[1] < FRAME_BLOCKS - 2000) begin
@@ -403,6 +412,7 @@
     int tries;
     int losses;
     int target;
+    int rate;
     longint held;
     longint start;
     if (!$value$plusargs("positions=%d", positions))
@@ -411,6 +421,9 @@
       hold = 24 * positions - 8;
     if (!$value$plusargs("tries=%d", tries))
       tries = 10;
+    // The framer asks at R after the hold, or at the percentage of R given, which lets the fill creep up
+    if (!$value$plusargs("rate=%d", rate))
+      rate = 100;
     watchdog_limit = 200000;
     power_on();
 
@@ -448,9 +461,9 @@
         cycles(1);
         held = line_committed(0) - next_index[0];
       end while (held < target);
-      $display("[%0d] try %0d: ring of client 0 holds %0d blocks with block %0d due, asking at R again", odu_cycle, t,
-               held, next_index[0]);
-      ask(0, SLOT_RATE * positions, 0);
+      $display("[%0d] try %0d: ring of client 0 holds %0d blocks with block %0d due, asking at %0d%% of R", odu_cycle, t,
+               held, next_index[0], rate);
+      ask(0, SLOT_RATE * positions * rate / 100.0, 0);
       start = odu_cycle;
       while (last_fault_cycle[0] < start && to_island(next_index[0]) > 20)
         cycles(10);
