@@ -510,8 +510,9 @@ order:
    * - 2
      - opcode 3, marks
      - sets the low and high fill marks. The low mark must be at least 8,
-       the high mark at least 8 above it and below 23 x n for n slots, and
-       their middle at most 21 x n - 6.
+       the high mark at least 8 above it and at most 22 x n - 2 - min(n, 24)
+       for n slots, and their middle at most that less 3 + G(n) (interface,
+       Configuration words): 12 for n = 1, 88 for n = 5, 495 for n = 26.
    * - 3
      - opcode 4, calendar write, once per slot
      - writes entry c + 1 for client c into the calendar in use. The write
@@ -875,8 +876,8 @@ each of them on the RTL (``make occ-sim``) and on the final netlist of route-6
        route-6. The trigger's own latency is not credited. In release 2.0
        the wait is at least 2.11 ns, because ``scan_en`` also reaches the
        test enables of 470 more clock gates. Its latest path, to the test
-       enable of a bank gate, arrives 1,691 ps after the pin in the final
-       stage of run v2-route-3, so the wait leaves 0.42 ns of margin.
+       enable of a bank gate, arrives 1,615 ps after the pin in the final
+       stage of run v2-route-4, so the wait leaves 0.49 ns of margin.
    * - ``clk_scan`` while ``scan_en`` changes
      - low, both pulse gates closed
      - low, both pulse gates closed

@@ -243,7 +243,11 @@ flags clear when it leaves lock. The two PHYs' frame starts are paired for the
 group's C when they arrive within 15 ``clk_flx`` cycles of each other. When
 the window ends with the frame start of one PHY alone, the two PHYs' C are
 compared as they stand: if they differ, every client is lost until they agree,
-and if they agree, the group takes that C.
+and if they agree, the group takes that C. No round of a frame is counted by
+the calendar of the frame before: while a frame start whose C differs from
+the group's waits for its partner, and while the PHYs disagree, the rounds
+from the frame's first round on are not committed. When the PHYs agree again,
+committing restarts after the leading PHY, as after a loss of lock.
 
 Request channel
 ---------------
@@ -289,8 +293,9 @@ client where the opcode concerns one.
      - marks
      - argument bits 9:0 are the low mark and bits 19:10 the high mark, in
        blocks. The low mark must be at least 8, the high mark at least 8
-       above it and below 23 x n, and their middle (see Client states) at
-       most 21 x n - 6.
+       above it and at most H(n) = 22 x n - 2 - min(n, 24), and their middle
+       (see Client states) at most H(n) - 3 - G(n), where G(n) = 4 x
+       floor((n + min(n, 20) + 3) / 4). The planning document derives both.
    * - 4
      - calendar write
      - argument bits 4:0 are the entry value, bits 9:5 the slot, bit 10 the PHY
@@ -336,10 +341,11 @@ marks as they stand. Outside the limits you can expect the following.
 - With a high mark below the low mark the fill can be under the low mark and
   over the high mark at once. The adaptor then inserts an idle when the last
   block sent was an idle, and deletes one only in a word without insertion.
-- With a high mark of 23 x n or more no idle is deleted before the ring
-  overflows. With a middle above 21 x n - 6 a recovering client can overflow
-  before it drops its first round, and above 23 x n it overflows before its
-  fill reaches the middle. It then never runs.
+- With a high mark above H(n) the ring can be found full before an idle is
+  deleted, and with one of 23 x n or more no idle is deleted before the
+  visible fill overflows. With a middle above H(n) - 3 - G(n) a recovering
+  client can find its ring full before it runs, and above 23 x n it
+  overflows before its fill reaches the middle. It then never runs.
 
 Calendar writes
 ~~~~~~~~~~~~~~~
@@ -452,10 +458,17 @@ Client states
 Each client is lost, recovering or running. A client becomes lost when it is
 disabled, when either PHY is out of lock, when the PHYs disagree on C, when a
 calendar mismatch touches one of its slots, while the ``clk_flx`` logic is in
-reset, when its slots change in the calendar in use, when its ring overflows
-(visible fill above 23 x n), when a block that it needs cannot be read in time
-(fetch miss), when it runs out of blocks inside a packet, and on release of a
-``clk_odu`` reset.
+reset, when its slots change in the calendar in use, when its ring overflows,
+when a block that it needs cannot be read in time (fetch miss), when it runs
+out of blocks inside a packet, and on release of a ``clk_odu`` reset.
+
+The ring overflows when the visible fill passes 23 x n, or when a block that
+the read side takes from the ring has been written again by the line, or will
+be within one ``clk_flx`` cycle (the ring check). The word that would carry
+such a block carries local fault instead, so no word carries a block of a ring
+entry that has been written again. The ring check cannot fire while the
+visible fill that a word finds is at most H(n) = 22 x n - 2 - min(n, 24) (see
+Configuration words).
 
 An enabled client that owns no slot stays lost. A client can be found to have
 overflowed while no request for it arrives, and it may then recover before its

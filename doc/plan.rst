@@ -57,10 +57,17 @@ Rates and sizes
      - 8 blocks
      - 4 requested, 3 hidden by the units of four, 1 of skew
    * - overflow
-     - visible fill above 23 x n blocks
-     - one round of margin for the leading PHY and the crossing
+     - visible fill above 23 x n blocks, or a block read from a ring entry
+       that the line has written again or is about to (the ring check)
+     - the ring check finds the overflow from the written positions
+       themselves (Client states)
+   * - high mark
+     - at most H(n) = 22 x n - 2 - min(n, 24) blocks
+     - the lowest visible fill at which the ring check can fire (Client
+       states)
    * - middle of the marks
-     - at most 21 x n - 6 blocks
+     - at most H(n) - 3 - G(n) blocks, G(n) = 4 x floor((n + min(n, 20) +
+       3) / 4)
      - the gain of a recovery from the middle to its first drop (Client states)
 
 The group input is 2.94 blocks per cycle, so the 3 blocks per cycle that the
@@ -320,9 +327,16 @@ valid only while ``write_valid`` is high.
    * - ``snapshot_generation``
      - 4
      - table generation in ``clk_flx`` when the snapshot was taken
+   * - ``snapshot_lap``
+     - 1
+     - pass of the commit pointer round the ring, modulo 2, in that round
+   * - ``entry_lap[phy][entry]``
+     - 2 x 24
+     - each ring entry's pass mark (Ring check), a ``clk_flx`` register read
+       by the read flops of the ring check
 
-``snapshot_entry``, ``snapshot_count`` and ``snapshot_generation`` come
-straight from the ``clk_flx`` registers in ``fill_tracker`` that hold the last
+``snapshot_entry``, ``snapshot_lap``, ``snapshot_count`` and
+``snapshot_generation`` come straight from the ``clk_flx`` registers in ``fill_tracker`` that hold the last
 snapshot. They change at least two ``clk_odu`` cycles before ``snapshot_valid``
 rises and stay unchanged until at least two ``clk_flx`` cycles after it, so
 the read side samples them only in the cycle in which ``snapshot_valid`` is
@@ -478,6 +492,10 @@ ring size divides that, so the count alone could not give the position.
    * - class flags and macro words
      - ``clk_flx`` to ``clk_odu``
      - held data, read only below the synchronized count
+   * - ring entries' pass marks
+     - ``clk_flx`` to ``clk_odu``
+     - taken by one flop for each macro with each read (Ring check); the
+       mark changes at least a ``clk_flx`` cycle before the entry is written
    * - ring-position snapshots
      - ``clk_flx`` to ``clk_odu``
      - toggle handshake with held data
@@ -520,6 +538,18 @@ typically within a few hundred cycles plus the time its ring needs to fill to
 the middle mark. A hitless resize would need the read side to change
 calendars at the exact round of the switch, which the plan leaves for a later
 revision.
+
+The calendar of a frame is settled when both PHYs' frame starts are paired or
+the pairing window of 15 ``clk_flx`` cycles ends with one. Until then the
+commit pointer does not commit the frame's first pair (entry 0, pair 0, since
+a frame of 8,184 rounds is 341 passes of the ring) if a pending frame start
+carries a C other than the group's, and it stays there while the PHYs
+disagree; when they agree again it restarts after the leading PHY, as after a
+loss of lock. So a frame start with a bad CRC on one PHY cannot let a round
+of the new calendar be counted by the old one. In a switch of two good frame
+starts the pointer reaches the first pair only after the later frame start,
+so it waits at most 2 cycles (never in the five runs of the locked testbench
+that run repair-2 measured).
 
 Read side
 ---------
@@ -669,9 +699,73 @@ stages, the five-cycle successor walk and five fetch grants take up to 20
 and the client runs. The commit pointer passes at most 60 positions in that
 time, so the client commits at most n + min(n, 20) blocks, which show in the
 fill as G(n) = 4 x floor((n + min(n, 20) + 3) / 4), at most 2n + 3. The fill
-therefore stays at or below 23 x n, the overflow limit, when the middle is at
-most 23 x n - 3 - (2n + 3) = 21 x n - 6. A slower fetch arbitration lengthens
-the wait by the client's rate for each cycle, which this limit does not cover.
+therefore stays at or below H(n), below which the ring check cannot fire (see
+Ring check), when the middle is at most H(n) - 3 - G(n): 12 blocks for n = 1,
+33 for n = 2, 495 for n = 26 and 791 for n = 40. A slower fetch arbitration
+lengthens the wait by the client's rate for each cycle, which this limit does
+not cover.
+
+Ring check
+~~~~~~~~~~
+
+The visible fill trails the ring that the line has written, so an overflow
+found on the visible fill alone comes too late for a large n: a word could
+carry a block from a ring entry that had been written again. The read side
+therefore checks the written positions themselves.
+
+- ``fill_tracker`` counts the commit pointer's passes round the ring, modulo
+  2, and marks each ring entry of each PHY (48 flops) with the pass in which
+  that PHY writes it. A PHY's mark for a round is set when its write position
+  reaches the last pair of the round before, which is at least one
+  ``clk_flx`` cycle before the first pair of the round reaches the macro, and
+  set again while the PHY writes the round. A ring-position snapshot carries
+  the pass of its round.
+- ``read_scheduler`` keeps the pass of each client's head round (12 flops):
+  the snapshot's on an accept, moved on when the recovery drops a round at
+  entry 23 and when the head passes entry 23. The pass of any block within
+  half the ring of the head follows from its entry.
+- Each macro read takes the mark of its entry with the read, into one flop
+  for each macro, and compares it with the pass of the block that its client
+  expects. A block from the line's next pass, or about to be, loses the
+  client in the next cycle. A block of a word's third read leaves the macro
+  in cycle 7, so that word turns to local fault at once; every other read
+  lands at least a cycle before its word leaves, when the client is no longer
+  running.
+
+The mark reaches the read flop through one crossing bounded at 940 ps without
+clock latency, and it changes at least 1,280 ps before the line writes the
+entry. A read that returns a block written again therefore always sees the new
+mark, and a mark that changes as it is taken comes with a read made before the
+write, so either value is safe. The check is exact to one ``clk_flx`` cycle:
+it loses a client only for a block that has been written again or whose PHY
+has reached the last pair of the round before it, one pass later.
+
+The lowest visible fill at which the check can fire follows from what the
+fill lacks at that moment. When the mark of a block b flips, its PHY has
+written every block of the client from b through 23 further rounds, at least
+23 x n + 1 blocks from the word's first block, since b stands at most n - 1
+blocks into its round and a word's direct reads follow its first block. Of
+these the visible fill that the word found can lack the blocks that the
+leading PHY has written ahead of the commit pointer (8 blocks of skew are 4
+pairs, and the wait of a frame's first pair for its calendar, see Calendars,
+adds up to 2 more: 6 pairs, 24 positions of the group, at most min(n, 24)),
+those committed during the crossing to the fill (4 ``clk_flx`` cycles to the
+Gray step, then at most 3 ``clk_odu`` cycles of synchronizer and 5 of step
+registers, 12.65 ns, at most 10 pairs: at most n) and the 3 hidden by the
+units of four. So the check cannot fire while that fill is at most
+
+    H(n) = 23 x n + 1 - min(n, 24) - n - 3 = 22 x n - 2 - min(n, 24),
+
+which is 19 blocks for n = 1, 103 for n = 5, 271 for n = 13, 334 for n = 16,
+546 for n = 26 and 854 for n = 40. A high mark at or below H(n) lets the adaptor delete idles
+before the ring can be found full. The visible-fill overflow at 23 x n stays
+as the bound of a recovering client's wait, which the ring check does not
+cover since a recovering client reads no block.
+
+The locked testbench's runs ``workload`` (5 slots, high mark 110) and
+``narrow`` (1 slot, high mark 22) set high marks above H(n). They pass because
+their fill and PHY skew stay short of the worst case above; the bound does not
+cover them.
 
 Resets
 ------
@@ -845,14 +939,14 @@ The flop bound is the capacity of the chains, 32 x 420 = 13,440 flops. The
 first plan kept 10% of it free by a bound of 12,000 flops. That margin is
 dropped, because the look-ahead cannot lose its fifth block without breaking
 the request contract. Release 1.0 has 13,173 flops and release 2.0 has
-13,223 scan flops, and the 10 flops of the two OCCs stay outside the chains.
+13,294 scan flops, and the 10 flops of the two OCCs stay outside the chains.
 
 Because no chain mixes the domains, each domain fills whole chains. The spare
 capacity of a domain, its chains x 420 less its scan flops, is what a later
 functional change can add in that domain before a chain must move. The table
-counts it from the chains of release 2.0, run v2-route-3.
+counts it from the chains of release 2.0, run v2-route-4.
 
-.. list-table:: Spare chain capacity of each domain, run v2-route-3
+.. list-table:: Spare chain capacity of each domain, run v2-route-4
    :header-rows: 1
 
    * - domain
@@ -863,20 +957,20 @@ counts it from the chains of release 2.0, run v2-route-3.
      - spare
    * - ``clk_flx``
      - 10
-     - 400 to 401
-     - 4,003
+     - 405 to 406
+     - 4,054
      - 4,200
-     - 197
+     - 146
    * - ``clk_odu``
      - 22
-     - 419 to 420
-     - 9,220
+     - 420
      - 9,240
-     - 20
+     - 9,240
+     - 0
 
-The ``clk_odu`` count is the one to watch when the read side grows. Beyond 20
-more ``clk_odu`` flops a chain has to move from ``clk_flx``, and ``clk_flx``
-can give one up only after losing 223 flops, since nine chains hold 3,780.
+The ``clk_odu`` chains are full. One more ``clk_odu`` flop needs a chain from
+``clk_flx``, and ``clk_flx`` can give one up only after losing 274 flops,
+since nine chains hold 3,780.
 
 Chain description
 ~~~~~~~~~~~~~~~~~
@@ -1720,11 +1814,14 @@ status gives what was run.
    * - 12
      - The group C changes 2 ``clk_flx`` cycles after the second frame start
        of a pair, or when the pairing window ends with one frame start. The
-       first round of a frame is committed with it if the frame start
-       reaches ``calendar_sync`` a cycle before that round's first position.
+       commit pointer waits at a frame's first pair while a frame start with
+       a C other than the group's is pending and while the PHYs disagree, and
+       restarts at the leading PHY when they agree again, so the first round
+       of a frame is committed with its own calendar or not at all.
      - none
-     - model calendar_rtl, passed, with the frame start's alignment
-       assumed; runs ``switch``, ``lone_frame_start``
+     - runs ``switch``, ``lone_frame_start`` (three and six positions a
+       client); the model calendar_rtl holds no commit pointer and does not
+       cover the wait
 
 A write that a ``clk_odu`` reset catches at one phase can be taken twice: the
 reset clears the request toggle a cycle after it starts, and that change can
