@@ -261,6 +261,16 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - no marker beyond a stock block's
      - 13,195
+   * - `v2-route-4 <v2-route-4.rst>`_
+     - release 2.0 with the ring check and the frame's wait in
+       ``v2/v2_repair.patch`` (run `repair-2 <repair-2.rst>`_)
+     - GDS and views
+     - +28.0 (flow)
+     - 0
+     - +12.0 (flow)
+     - none
+     - 0
+     - 13,841 without macros, taps and fill
 
 Design rules outside the default sample of the drc check are in runs
 `drc-1 <drc-1.rst>`_ (seeds 2 and 3), `drc-2 <drc-2.rst>`_ (seeds 4 to
@@ -278,12 +288,12 @@ the clock gates.
 ``runs/signoff.csv`` holds the main figures of run signoff-6 for the release
 level and of run signoff-8 for the ECO level, written by ``make signoff
 SIGNOFF_RECORD=1`` (``signoff run --record``); signoff-8 wrote the release
-level's rows again unchanged. The release 2.0 rows come from run
-v2-signoff-1 (``signoff run signoff/imp_mapper_v2.toml --record``), and those of
-the bench, size, placement, routing, power and sdc checks were written again
-on the layout of run v2-route-3 (``--only bench,size,placement,routing,power
---record``, then ``--only sdc,constrained,exceptions --record`` after run
-signoff-10). Later whole runs compare their figures with them, within 2%.
+level's rows again unchanged. The release 2.0 rows were written on the
+layout of run v2-route-4 by ``signoff run signoff/imp_mapper_v2.toml --only
+... --record`` with every check but lock and frozen, which need the
+requirements' locked files and release 1.1's layout beside the tree (the
+record step of run repair-2). Later whole runs compare their figures with
+them, within 2%.
 
 Power runs
 ----------

@@ -49,16 +49,16 @@ imp_mapper_v2,bench_out_blocks_per_kcycle,3000
 imp_mapper_v2,bench_request_latency_cycles,8
 imp_mapper_v2,bench_window_end_ns,11674.4
 imp_mapper_v2,bench_window_start_ns,4144.8
-imp_mapper_v2,cell_area_um2,13194.8
+imp_mapper_v2,cell_area_um2,13840.6
 imp_mapper_v2,core_area_um2,25399.7
 imp_mapper_v2,die_area_um2,26834.1
-imp_mapper_v2,excepted_endpoints,4992
+imp_mapper_v2,excepted_endpoints,5072
 imp_mapper_v2,exceptions,27
-imp_mapper_v2,hold_slack_ns,0.011992
+imp_mapper_v2,hold_slack_ns,0.011743
 imp_mapper_v2,max_delays_ns,0.94
 imp_mapper_v2,period_ns,0.9412
-imp_mapper_v2,power_mw,74.5502
-imp_mapper_v2,setup_slack_ns,0.024004
-imp_mapper_v2,synth_cells,78122
-imp_mapper_v2,timed_endpoints,97322
-imp_mapper_v2,wire_length_um,780699
+imp_mapper_v2,power_mw,74.7032
+imp_mapper_v2,setup_slack_ns,0.036594
+imp_mapper_v2,synth_cells,81273
+imp_mapper_v2,timed_endpoints,97819
+imp_mapper_v2,wire_length_um,827033
