@@ -271,6 +271,17 @@ routing. Every figure rests on the macro's typical-only timing view, derated by
      - none
      - 0
      - 13,841 without macros, taps and fill
+   * - `signoff-12 <signoff-12.rst>`_
+     - commit 49f5624 (release 2.0 with the ring check and the frame's
+       wait), from a clean checkout
+     - whole sign-off of release 2.0, SIGNOFF PASS, lock, frozen, record and
+       the power goal passed
+     - +36.6 at SS (sign-off)
+     - 0
+     - +11.7 at FF (sign-off)
+     - none
+     - no marker beyond a stock block's
+     - 13,841
 
 Design rules outside the default sample of the drc check are in runs
 `drc-1 <drc-1.rst>`_ (seeds 2 and 3), `drc-2 <drc-2.rst>`_ (seeds 4 to

@@ -176,5 +176,6 @@ It wrote these 21 figures to ``runs/signoff.csv``, replacing those of run
 v2-route-3 (78,122 synthesized cells, 74.55 mW, +24.0 ps setup, 97,322
 timed and 4,992 excepted endpoints). The crossings check listed the pass
 marks' crossing as taken on its reason and not verified; the mutants check
-noted one survivor (5, the request gate's hold count, power only), and the
-rtl check left 26 of 41,380 compare points to random cycles.
+caught 29 of 30 and 16 of 20, with the same five power-only survivors as
+before (5, 90, 95, 105 and 108), and the rtl check left 26 of 41,380 compare
+points to random cycles.
