@@ -1758,13 +1758,16 @@ status gives what was run.
        fetch engine counts it 2 to 3 ``clk_odu`` cycles after that. Counts
        are not held while a table message waits, so after a calendar switch
        the counts of rounds mapped by the new calendar can arrive up to 3
-       ``clk_odu`` cycles before the table that carries it, and a client
-       whose fill runs out in that time takes one block out of order.
+       ``clk_odu`` cycles before the table that carries it, and the visible
+       fill takes each step 4 cycles after the synchronizer, so a moved
+       client is lost before a word can take such a block, with no cycle to
+       spare.
      - not ordered against rule 4
-     - model calendar_rtl, fails on this case (the switch gives a client a
-       second position, which it reads late); run ``switch_low_fill``, 23
-       client switches at a fill of 0 to 4 blocks, passes without reaching the
-       window, the nearest step landing 2 cycles after its table; open
+     - model calendar_rtl fails on this case because it leaves out that
+       delay (the switch gives a client a second position, which it reads
+       late); run ``switch_low_fill``, 23 client switches at a fill of 0 to 4
+       blocks, passes without reaching the window, the nearest step landing
+       2 cycles after its table
    * - 6
      - The Gray count moves at most one step a ``clk_flx`` cycle, and
        ``clk_odu`` counts a step on each change of its parity, so it must
